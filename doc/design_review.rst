@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+was worked later on the plan as it then stood. Each row gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. Testbench runs are named by their plusargs (``test=NAME``, see
+``tb/README.rst``), model tests by their unittest name, and layout runs by
+their record in ``runs/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Towers at global phi 7 and 8, both of seed class, were reported by sectors 0 and 1 alike, so the jet got twice the energy and a leading fraction of 0.5. The same held at the phi 63/0 wrap.
+     - high
+     - Moments sum owned towers only. Halo towers give connectivity and start fills. A cluster with no owned energy writes no record.
+     - ``test=boundary``, model test ``BoundaryTest``
+   * - R2
+     - Collection closed at cycle 532 with one record a cycle, so records at the end of a truncated fill were lost with their flags. One 340-tower cluster and 31 single towers per sector lost most of 264 late records.
+     - high
+     - End-of-event status travels on sideband pins sampled in parallel. Collection closes at 536. Late records are flushed, counted and flagged. Absorbing the worst burst would need about 17,000 cells of parallel association lanes, so the drop stays a specified, flagged and counted limit.
+     - ``test=limits`` (truncation and burst cases), ``FIGURE dropped_records`` in ``test=workload``
+   * - R3
+     - A 100 ET jet over eta 30 to 33 and phi 6 to 9 gave 25 in each of four regions: no axis at threshold 30, four 25 ET jets at threshold 20.
+     - high
+     - An axis is a local maximum of its eight neighbours with its 3x3-region sum at or above the threshold. ``JET_RADIUS`` defaults to 64.
+     - ``test=physics``, model test ``AxisTest``
+   * - R4
+     - A grow class written during event N took effect at N+1's first word while N still filled. Multi-register thresholds could tear across a first word.
+     - high
+     - Every per-event state is kept per event parity. A commit register makes staged settings take effect together at the next admitted first word.
+     - ``test=config``
+   * - R5
+     - A one-tower cluster in ring 0 reached association before its event's axes were valid and went to the previous event's axes.
+     - medium
+     - The collector holds each link's records until the event's axes are valid.
+     - ``test=physics`` (first cluster in ring 0), collector assertion
+   * - R6
+     - With seed class 2, an isolated class-3 tower with class-1 shoulders made no cluster when a seed had to equal the seed class.
+     - medium
+     - A seed is a tower whose class is at least the seed class.
+     - ``test=physics``, model test ``SeedClassTest``
+   * - R7
+     - A two-event cluster table needed 66 rows with end-of-event rows, more than the 64-row macro.
+     - medium
+     - End-of-event status is held in flops and sent on sideband pins, so the table holds 2 x 32 records.
+     - ``test=backpressure`` (two full events under ``jet_ready`` low)
+   * - R8
+     - Seven exact sums of a solid block need about 161 bits, over the 160-bit link.
+     - medium
+     - First-order sums are exact and the second moments share an exponent (see C2).
+     - model test ``RecordWidthTest``, ``test=physics`` (saturating block)
+   * - R9
+     - The cell budget counted logic only. Taps, hold buffers and repair would raise the total to about 270,000.
+     - medium
+     - Logic budgets of 23,500 a partition and 17,000 at the top, with physical cells in the size table. ``N_JETS`` is set after the first synthesis.
+     - first synthesis record in ``runs/``
+   * - R10
+     - The two clocks entered at opposite edges, leaving about 430 ps of a 1039.6 ps crossing.
+     - medium
+     - Both clock pins enter side by side at the centre channel. The AXI tree gets an insertion target equal to the core latency at the crossing registers.
+     - AXI crossing timing in ``runs/`` (open until the clock tree is built)
+   * - R11
+     - The spine was 48 um high for about 1,600 horizontal wires, and a 240-bit threshold bus crossed the die.
+     - medium
+     - Spine at least 60 um. Configuration registers sit beside their users on a narrow register bus.
+     - top congestion map in ``runs/`` (open until the top is routed globally)
+   * - R12
+     - Six register files with 33.6 um pin edges cannot all face the fill engine along one edge of about 110 um.
+     - medium
+     - Two columns of three along the west and east edges, pins facing inward.
+     - partition placement record in ``runs/`` (frontier-to-visited loop and layout picture)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Twenty one-tower clusters in each sector end their fills by about cycle 160 while the collector has taken about 35 of 160 records. Closing when all ends are seen discards the rest with over 360 cycles left.
+     - high
+     - ``cluster_end`` is sent when the fill ends. Collection closes early only when the axes are valid and every sector's records counted in its status have arrived, otherwise at 536.
+     - ``test=isolated`` (``RECORDS_DROPPED`` stays 0, all 160 records used)
+   * - C2
+     - Rounding second moments to a fixed point dropped about eight bits. Three towers of ET 60 gave a planar flow of 0 instead of 0.75.
+     - high
+     - The three second moments share an exponent chosen per record, so a cluster whose moments fit in 12 bits is exact. Planar flow is checked against floating point from unrounded towers.
+     - model test ``PlanarFlowTest``, ``test=physics``
+   * - C3
+     - Four towers at global phi 6 to 9 form one cluster split over sectors 0 and 1. The largest record holds half the energy, so the leading fraction came out 0.5.
+     - high
+     - Each record also carries ``e_halo``, and the leading fraction uses the largest ``e + e_halo``. A cluster beyond the halo counts only its part inside the window.
+     - ``test=boundary``, model test ``LeadFractionTest``
+   * - C4
+     - The record position used for association was undefined. From a weak seed at eta 19 the core at eta 28 was out of radius and lost.
+     - medium
+     - Records are associated by their energy centroid, rounded to whole towers, against the region's centre tower. The division is pipelined in the association stage.
+     - ``test=physics``, model test ``CentroidTest``
+   * - C5
+     - With ``jet_ready`` low for 600 cycles, no rule said which event survived, and jets could be corrupted or lost without a sign.
+     - medium
+     - The output holds one finished event. A later event that finishes while it is still held is dropped whole, counted, and flagged in the next event sent.
+     - ``test=backpressure``
+   * - C6
+     - A seed at global phi 4 with grow towers at phi 5 to 9 left phi 8 and 9 counted by no sector, against the claim that every tower is counted exactly once.
+     - medium
+     - The claim is replaced by the rule that a tower counts only when it connects to a seed inside its owner's window. The model finds clusters window by window.
+     - ``test=boundary``, model test ``HaloReachTest``
