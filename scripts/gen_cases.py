@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import jsu_model as model  # noqa: E402
+
+CASES_DIR = ROOT / "tests" / "cases"
+FILES = ("count.hex", "events.hex", "config.hex", "jets.hex")
+
+EXPECT_EXACT = 1
+EXPECT_LIMIT = 2
+EXPECT_FLAGGED = 4
+
+
+def empty_grid():
+    return [[0] * model.PHI_COLUMNS for _ in range(model.ETA_RINGS)]
+
+
+def make_config(**changes):
+    settings = dict(model.DEFAULT_CONFIG)
+    settings["noise_thresholds"] = [list(group) for group in settings["noise_thresholds"]]
+    settings.update(changes)
+    return settings
+
+
+def put(grid, eta, phi, et, fraction=0):
+    grid[eta][phi % 64] = min(et, 1023) | fraction << 10
+
+
+def block(grid, etas, phis, et):
+    for eta in etas:
+        for phi in phis:
+            put(grid, eta, phi, et)
+
+
+def random_blob(rng, size, eta_range, phi_range):
+    eta = rng.randint(*eta_range)
+    phi = rng.randint(*phi_range)
+    cells = {(eta, phi)}
+    while len(cells) < size:
+        eta, phi = rng.choice(sorted(cells))
+        eta += rng.randint(-1, 1)
+        phi += rng.randint(-1, 1)
+        if eta_range[0] <= eta <= eta_range[1] and phi_range[0] <= phi <= phi_range[1]:
+            cells.add((eta, phi))
+    return sorted(cells)
+
+
+# Event builders
+
+def realistic_event(rng):
+    grid = empty_grid()
+
+    # sprinkle low noise over the grid
+    for eta in range(64):
+        for phi in range(64):
+            if rng.random() < 0.08:
+                put(grid, eta, phi, rng.randint(1, 3), rng.randint(0, 15))
+
+    # spread each jet's ET over a few towers around its centre
+    for _ in range(rng.randint(1, 5)):
+        centre_eta = rng.randint(2, 61)
+        centre_phi = rng.randint(0, 63)
+        fraction = rng.randint(0, 15)
+        remaining = rng.randint(50, 400)
+        towers = rng.randint(3, 9)
+        for index in range(towers):
+            share = remaining if index == towers - 1 else rng.randint(1, max(1, remaining // 2))
+            remaining -= share
+            eta = min(63, max(0, centre_eta + round(rng.gauss(0, 0.8))))
+            phi = centre_phi + round(rng.gauss(0, 0.8))
+            old = grid[eta][phi % 64] & 0x3FF
+            tower_fraction = min(15, max(0, fraction + rng.randint(-3, 3)))
+            put(grid, eta, phi, old + share, tower_fraction)
+            if remaining == 0:
+                break
+    return grid
+
+
+def straddling_event(rng, boundaries):
+    grid = empty_grid()
+    for slot, boundary in enumerate(boundaries):
+        eta = 6 + 16 * slot
+        phi = 8 * boundary
+        cells = random_blob(rng, rng.randint(3, 14), (eta, eta + 4), (phi - 3, phi + 2))
+
+        # make sure the cluster crosses the boundary
+        cells += [(eta + 2, phi - 1), (eta + 2, phi)]
+        for cell_eta, cell_phi in cells:
+            put(grid, cell_eta, cell_phi, rng.randint(8, 300), rng.randint(0, 15))
+    return grid
+
+
+def single_towers(rng, positions):
+    grid = empty_grid()
+    for eta, phi in positions:
+        put(grid, eta, phi, rng.randint(8, 300), rng.randint(0, 15))
+    return grid
+
+
+# Cases
+
+def case_workload(rng):
+    return [(realistic_event(rng), make_config()) for _ in range(24)]
+
+
+def case_boundary(rng):
+    events = [
+        (straddling_event(rng, [1, 3, 5, 7]), make_config()),
+        (straddling_event(rng, [0, 2, 4, 6]), make_config()),
+    ]
+
+    # four towers across sectors 0 and 1, then across the wrap
+    for phis in (range(6, 10), (62, 63, 0, 1)):
+        grid = empty_grid()
+        for phi in phis:
+            put(grid, 20, phi, 100, 8)
+        events.append((grid, make_config()))
+
+    # grow towers past sector 0's halo with no seed in sector 1
+    grid = empty_grid()
+    put(grid, 30, 4, 200, 5)
+    for phi in range(5, 10):
+        put(grid, 30, phi, 5, 5)
+    events.append((grid, make_config()))
+    return events
+
+
+def case_physics(rng):
+    events = []
+
+    # jet centred on the corner of four regions, 25 ET in each
+    corner_noise = [[2, 5, 32] for _ in range(8)]
+    for threshold in (20, 30):
+        grid = empty_grid()
+        block(grid, range(30, 34), range(6, 10), 6)
+        for eta, phi in ((30, 6), (30, 9), (33, 6), (33, 9)):
+            put(grid, eta, phi, 7)
+        events.append((grid, make_config(jet_threshold=threshold, noise_thresholds=corner_noise)))
+
+    # class-3 core with class-1 shoulders under seed class 2
+    grid = empty_grid()
+    block(grid, range(39, 42), range(35, 38), 4)
+    put(grid, 40, 36, 80, 12)
+    events.append((grid, make_config()))
+
+    # first cluster a single tower in ring 0
+    grid = empty_grid()
+    put(grid, 0, 13, 150, 3)
+    block(grid, range(40, 43), range(12, 14), 60)
+    events.append((grid, make_config()))
+
+    # three towers of ET 60 for planar flow 191
+    grid = empty_grid()
+    for eta, phi in ((30, 12), (31, 12), (30, 13)):
+        put(grid, eta, phi, 60)
+    events.append((grid, make_config()))
+
+    # weak seed at eta 19 joined by grow towers to a core at eta 28
+    grid = empty_grid()
+    put(grid, 19, 12, 8)
+    for eta in range(20, 28):
+        put(grid, eta, 12, 3)
+    block(grid, range(28, 31), range(11, 14), 120)
+    events.append((grid, make_config()))
+
+    # saturating block over sector 3's whole window
+    grid = empty_grid()
+    block(grid, range(64), range(22, 34), 1023)
+    events.append((grid, make_config()))
+
+    # second moments that need a nonzero exponent, Sxy of both signs
+    grid = empty_grid()
+    for eta in range(20, 26):
+        for phi in range(44, 50):
+            put(grid, eta, phi, rng.randint(300, 1023), rng.randint(0, 15))
+    for step in range(8):
+        put(grid, 50 + step, 30 - step, 900)
+        put(grid, 50 + step, 29 - step, 700)
+    events.append((grid, make_config()))
+    return events
+
+
+def case_isolated(rng):
+    events = []
+    for offset in (0, 1):
+        positions = []
+        for k in range(8):
+            for index in range(20):
+                eta = 2 * index + 2 * offset
+                phi = 8 * k + 2 + 2 * ((index + offset) % 2)
+                positions.append((eta, phi))
+        events.append((single_towers(rng, positions), make_config()))
+    return events
+
+
+def case_truncation(rng):
+    # separate blocks of 420 owned towers, then one band round the whole ring
+    grid = empty_grid()
+    for k in range(8):
+        block(grid, range(2, 62), range(8 * k, 8 * k + 7), rng.randint(40, 200))
+    events = [(grid, make_config())]
+    grid = empty_grid()
+    block(grid, range(10, 60), range(64), 50)
+    events.append((grid, make_config()))
+    return events
+
+
+def case_burst(rng):
+    grid = empty_grid()
+    for k in range(8):
+        slots = [(eta, 8 * k + 2 * column) for eta in range(0, 16, 2) for column in range(4)]
+        for eta, phi in slots[:31]:
+            put(grid, eta, phi, rng.randint(8, 300), rng.randint(0, 15))
+
+        # 340 owned towers each, touching the next sector's
+        block(grid, range(16, 58), range(8 * k, 8 * k + 8), 40)
+        block(grid, [58], range(8 * k, 8 * k + 4), 40)
+    return [(grid, make_config())]
+
+
+def case_full(rng):
+    events = []
+    for layout in range(2):
+        positions = []
+        for k in range(8):
+            for index in range(32):
+                if layout == 0:
+                    eta, column = 2 * index, index % 2
+                else:
+                    eta, column = 2 * (index // 2) + 32, index % 2
+                positions.append((eta, 8 * k + 2 + 2 * column))
+        events.append((single_towers(rng, positions), make_config()))
+    return events
+
+
+def case_config(rng):
+    settings = [
+        dict(seed_class=3, grow_class=1, jet_threshold=150, jet_radius=30,
+             noise_thresholds=[[3, 10, 40]] * 4 + [[2, 6, 20]] * 4),
+        dict(seed_class=1, grow_class=1, jet_threshold=60, jet_radius=200,
+             noise_thresholds=[[4, 12, 50]] * 8),
+        dict(seed_class=2, grow_class=2, jet_threshold=200, jet_radius=100,
+             noise_thresholds=[[1 + g, 8 + 2 * g, 30 + 5 * g] for g in range(8)]),
+        dict(seed_class=1, grow_class=2, jet_threshold=80, jet_radius=4095,
+             noise_thresholds=[[20, 3, 1000]] * 8),
+    ]
+    return [(realistic_event(rng), make_config(**changes)) for changes in settings]
+
+
+def case_malformed(rng):
+    return [(realistic_event(rng), make_config()) for _ in range(3)]
+
+
+CASES = {
+    "workload": (case_workload, 101),
+    "boundary": (case_boundary, 102),
+    "physics": (case_physics, 103),
+    "isolated": (case_isolated, 104),
+    "truncation": (case_truncation, 105),
+    "burst": (case_burst, 106),
+    "full": (case_full, 107),
+    "config": (case_config, 108),
+    "malformed": (case_malformed, 109),
+}
+
+
+# Output
+
+def config_words(settings, expect, total_e):
+    words = [
+        settings["seed_class"] | settings["grow_class"] << 2,
+        settings["jet_threshold"],
+        settings["jet_radius"],
+    ]
+    for first, second, third in settings["noise_thresholds"]:
+        words.append(first | second << 10 | third << 20)
+    words += [expect, total_e]
+    return words
+
+
+def write_case(folder, events, n_jets):
+    folder.mkdir(parents=True, exist_ok=True)
+    event_lines, config_lines, jet_lines = [], [], []
+    summary = []
+    for grid, settings in events:
+        result = model.event_jets(grid, settings, n_jets)
+        expect = EXPECT_EXACT if result["exact"] else EXPECT_FLAGGED
+        if result["limit"]:
+            expect |= EXPECT_LIMIT
+
+        event_lines += [f"{grid[eta][phi] & 0x3FFF:04x}" for eta in range(64) for phi in range(64)]
+        config_lines += [f"{word:08x}" for word in config_words(settings, expect, result["total_e"])]
+        jet_lines += [f"{word:016x}" for word in result["jets"]]
+        summary.append((result, expect))
+
+    (folder / "count.hex").write_text(f"{len(events):x}\n")
+    (folder / "events.hex").write_text("\n".join(event_lines) + "\n")
+    (folder / "config.hex").write_text("\n".join(config_lines) + "\n")
+    (folder / "jets.hex").write_text("\n".join(jet_lines) + "\n")
+    return summary
+
+
+def generate(target, n_jets, quiet=False):
+    for name, (builder, seed) in CASES.items():
+        events = builder(random.Random(seed))
+        summary = write_case(target / name, events, n_jets)
+        if quiet:
+            continue
+        print(f"{name}: {len(events)} events")
+        for index, (result, expect) in enumerate(summary):
+            counts = " ".join(f"{status['count']:2d}" for status in result["sectors"])
+            towers = max(status["towers"] for status in result["sectors"])
+            jets = sum(1 for word in result["jets"] if word >> 56 & 1)
+            print(f"  event {index:2d}: records {counts}  most towers {towers:4d}  jets {jets}  "
+                  f"unassociated {result['unassociated']:3d}  total_e {result['total_e']:7d}  expect {expect}")
+
+
+def compare(committed, fresh):
+    problems = []
+    for name in CASES:
+        for file_name in FILES:
+            old, new = committed / name / file_name, fresh / name / file_name
+            if not old.exists():
+                problems.append(f"{name}/{file_name} is missing")
+            elif not filecmp.cmp(old, new, shallow=False):
+                problems.append(f"{name}/{file_name} differs")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--n-jets", type=int, default=8, help="jet records a event (default 8)")
+    parser.add_argument("--check", action="store_true", help="fail if the committed cases are stale")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="cases folder")
+    args = parser.parse_args()
+    if not 1 <= args.n_jets <= 12:
+        parser.error("--n-jets must be 1 to 12")
+
+    if not args.check:
+        generate(args.out, args.n_jets)
+        return 0
+
+    # regenerate aside and compare file by file
+    with tempfile.TemporaryDirectory() as scratch:
+        print(f"regenerating into {scratch}")
+        generate(Path(scratch), args.n_jets, quiet=True)
+        problems = compare(args.out, Path(scratch))
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        return 1
+    print(f"cases match: {len(CASES)} cases, {len(CASES) * len(FILES)} files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
