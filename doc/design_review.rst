@@ -25,7 +25,7 @@ First round
      - Towers at global phi 7 and 8, both of seed class, were reported by sectors 0 and 1 alike, so the jet got twice the energy and a leading fraction of 0.5. The same held at the phi 63/0 wrap.
      - high
      - Moments sum owned towers only. Halo towers give connectivity and start fills. A cluster with no owned energy writes no record.
-     - ``test=boundary``, model test ``BoundaryTest``
+     - ``test=boundary``, model test ``test_every_sector_boundary``
    * - R2
      - Collection closed at cycle 532 with one record a cycle, so records at the end of a truncated fill were lost with their flags. One 340-tower cluster and 31 single towers per sector lost most of 264 late records.
      - high
@@ -35,7 +35,7 @@ First round
      - A 100 ET jet over eta 30 to 33 and phi 6 to 9 gave 25 in each of four regions: no axis at threshold 30, four 25 ET jets at threshold 20.
      - high
      - An axis is a local maximum of its eight neighbours with its 3x3-region sum at or above the threshold. ``JET_RADIUS`` defaults to 64.
-     - ``test=physics``, model test ``AxisTest``
+     - ``test=physics``, model test ``test_region_corner_jet``
    * - R4
      - A grow class written during event N took effect at N+1's first word while N still filled. Multi-register thresholds could tear across a first word.
      - high
@@ -50,7 +50,7 @@ First round
      - With seed class 2, an isolated class-3 tower with class-1 shoulders made no cluster when a seed had to equal the seed class.
      - medium
      - A seed is a tower whose class is at least the seed class.
-     - ``test=physics``, model test ``SeedClassTest``
+     - ``test=physics``, model test ``test_class3_core_with_class1_shoulders``
    * - R7
      - A two-event cluster table needed 66 rows with end-of-event rows, more than the 64-row macro.
      - medium
@@ -60,7 +60,7 @@ First round
      - Seven exact sums of a solid block need about 161 bits, over the 160-bit link.
      - medium
      - First-order sums are exact and the second moments share an exponent (see C2).
-     - model test ``RecordWidthTest``, ``test=physics`` (saturating block)
+     - model test ``test_largest_cluster_fits_record``, ``test=physics`` (saturating block)
    * - R9
      - The cell budget counted logic only. Taps, hold buffers and repair would raise the total to about 270,000.
      - medium
@@ -103,17 +103,17 @@ Second round
      - Rounding second moments to a fixed point dropped about eight bits. Three towers of ET 60 gave a planar flow of 0 instead of 0.75.
      - high
      - The three second moments share an exponent chosen per record, so a cluster whose moments fit in 12 bits is exact. Planar flow is checked against floating point from unrounded towers.
-     - model test ``PlanarFlowTest``, ``test=physics``
+     - model tests ``test_small_cluster_planar_flow`` and ``test_random_planar_flow``, ``test=physics``
    * - C3
      - Four towers at global phi 6 to 9 form one cluster split over sectors 0 and 1. The largest record holds half the energy, so the leading fraction came out 0.5.
      - high
      - Each record also carries ``e_halo``, and the leading fraction uses the largest ``e + e_halo``. A cluster beyond the halo counts only its part inside the window.
-     - ``test=boundary``, model test ``LeadFractionTest``
+     - ``test=boundary``, model test ``test_lead_fraction_across_sectors_0_and_1``
    * - C4
      - The record position used for association was undefined. From a weak seed at eta 19 the core at eta 28 was out of radius and lost.
      - medium
      - Records are associated by their energy centroid, rounded to whole towers, against the region's centre tower. The division is pipelined in the association stage.
-     - ``test=physics``, model test ``CentroidTest``
+     - ``test=physics``, model test ``test_weak_seed_associates_by_centroid``
    * - C5
      - With ``jet_ready`` low for 600 cycles, no rule said which event survived, and jets could be corrupted or lost without a sign.
      - medium
@@ -123,4 +123,4 @@ Second round
      - A seed at global phi 4 with grow towers at phi 5 to 9 left phi 8 and 9 counted by no sector, against the claim that every tower is counted exactly once.
      - medium
      - The claim is replaced by the rule that a tower counts only when it connects to a seed inside its owner's window. The model finds clusters window by window.
-     - ``test=boundary``, model test ``HaloReachTest``
+     - ``test=boundary``, model test ``test_towers_beyond_halo_are_lost``
