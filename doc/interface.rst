@@ -440,7 +440,7 @@ writes the whole register.
    * - 0x040 + 4g
      - ``NOISE_THRESHOLD_g`` (g = 0 to 7)
      - RW, staged
-     - 0x08020402
+     - 0x02002002
      - 9:0 first, 19:10 second, 29:20 third threshold of eta rings 8g to 8g+7 (defaults 2, 8, 32).
    * - 0x080
      - ``EVENTS_DONE``
