@@ -1,0 +1,94 @@
+# rosarno-jsu build
+
+BUILD ?= build
+LEVELS = jsu_sector jsu_top
+PARTITION = jsu_sector
+SIGNOFF = signoff
+
+RTL_FILES_jsu_sector ?= $(shell python3 scripts/design_files.py designs/jsu_sector.json)
+RTL_FILES_jsu_top ?= $(shell python3 scripts/design_files.py designs/jsu_top.json)
+CONSTRAINTS_jsu_sector = constraints/jsu_sector.func.sdc constraints/jsu_sector.budget.sdc constraints/jsu_sector.drive.sdc
+CONSTRAINTS_jsu_top = constraints/jsu_top.func.sdc constraints/jsu_top.ports.sdc constraints/jsu_top.drive.sdc
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+include tools/tools.mk
+
+FLOW_COMMON = flow/setup.tcl flow/libraries.tcl flow/$$*/settings.tcl $$(CONSTRAINTS_$$*)
+
+.PHONY: synth floorplan place equiv views early check ci ci-function signoff cases model-test bench clean
+
+# levels
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
+floorplan: $(BUILD)/$(PARTITION)/2_floorplan.odb
+place: $(BUILD)/$(PARTITION)/3_place.odb
+equiv: $(BUILD)/$(PARTITION)/equiv/result.txt
+synth-%: $(BUILD)/%/synth/synth.v ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+place-%: $(BUILD)/%/3_place.odb ;
+
+# floorplan, scan swap, taps, grid and pins
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth/synth.v flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/%/floorplan.tcl $(FLOW_COMMON)
+	@echo "floorplan: $*"
+	BLOCK=$* NETLIST=$< OUT_DIR=$(@D) SDC_FILE=constraints/$*.func.sdc SDC_SCAN_FREE=1 \
+	  $(LAYOUT) flow/floorplan.tcl > $(@D)/2_floorplan.log 2>&1 || (tail -20 $(@D)/2_floorplan.log; exit 1)
+	@grep "^floorplan:" $(@D)/2_floorplan.log
+	@! grep -E "$(UNMATCHED)" $(@D)/2_floorplan.log || (echo "floorplan: a constraint matches nothing"; rm $@; exit 1)
+
+# placement, scan stitching and design repair
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/checks.tcl $(FLOW_COMMON)
+	@echo "place: $*"
+	BLOCK=$* FROM_DB=$< OUT_DIR=$(@D) SDC_FILE=constraints/$*.func.sdc SDC_SCAN_FREE=1 \
+	  $(LAYOUT) flow/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
+	@grep -E "^(place|scan|check):" $(@D)/3_place.log
+	@! grep -E "$(UNMATCHED)" $(@D)/3_place.log || (echo "place: a constraint matches nothing"; rm $@; exit 1)
+	DEF=$(@D)/3_place.def IMAGE=$(@D)/3_place.png $(DRAW) flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || (tail -20 $(@D)/picture.log; exit 1)
+
+# Liberty views and abstract of the placed partition, a session a corner, from constraints without drivers
+VIEW_CORNERS = SS TT FF
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(PARTITION)/views/$(PARTITION)_$(corner).lib)
+
+$(BUILD)/$(PARTITION)/views/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/3_place.odb flow/views.tcl
+	@mkdir -p $(@D)
+	BLOCK=$(PARTITION) FROM_DB=$< OUT_DIR=$(@D) CORNER=$* SDC_FILE=constraints/$(PARTITION).func.sdc \
+	  SDC_SCAN_FREE=1 SDC_NO_DRIVERS=1 $(LAYOUT) flow/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	@grep "^views:" $(@D)/$*.log
+
+# constraints and taps of both levels before routing
+early: $(BUILD)/$(PARTITION)/3_place.odb views $(BUILD)/jsu_top/synth/synth.v
+	$(SIGNOFF) run signoff/jsu_sector.toml --early $(BUILD)/jsu_sector/3_place.def
+	$(SIGNOFF) run signoff/jsu_top.toml --early $(BUILD)/jsu_top/synth/synth.v
+
+# floorplan and scan targets of the placed partition
+check: $(BUILD)/$(PARTITION)/3_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/$(PARTITION)/2_floorplan.def \
+	  --placed $(BUILD)/$(PARTITION)/3_place.def --settings flow/$(PARTITION)/settings.tcl
+
+# sources and testbench of both levels
+ci-function:
+	$(SIGNOFF) run signoff/jsu_sector.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/jsu_top.toml --only lock,design,bench
+
+ci: ci-function place check equiv early
+	@echo "ci: 5 passed, 0 failed"
+
+# every check of both levels
+signoff:
+	$(SIGNOFF) run signoff/jsu_sector.toml
+	$(SIGNOFF) run signoff/jsu_top.toml
+
+include flow/jsu_top/top.mk
+
+# model and testbench
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	$(SIGNOFF) run signoff/jsu_top.toml --only design,bench
+
+cases:
+	$(SIGNOFF) run signoff/jsu_top.toml --only bench -v
+
+clean:
+	rm -rf $(BUILD)/jsu_sector $(BUILD)/jsu_top $(BUILD)/signoff

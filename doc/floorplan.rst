@@ -1,0 +1,357 @@
+Partition floorplan
+===================
+
+The partition ``jsu_sector`` is a rectangle whose signal pins all lie on its
+south edge, the edge that faces the spine of ``jsu_top``. Its seven SRAMs stand
+along the other three edges, and the fill engine sits in the middle, where it
+reaches every register file. The floorplan is made by
+``flow/jsu_sector/floorplan.tcl``, which finds every object by query and
+derives the core size from the synthesized netlist. You rebuild it with
+``make floorplan``.
+
+SRAMs
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instances
+     - Place
+     - Orientation
+   * - Frontier queue, ``fakeregfile_128x64``
+     - ``u_fill_engine.u_queue.*``
+     - Top slot of the west and east columns
+     - West MY, east R0
+   * - Tower map, ``fakeregfile_128x64``
+     - ``u_tower_map.*``
+     - Middle and bottom slots of both columns
+     - West MY, east R0
+   * - Cluster table, ``fakeram7_64x256``
+     - ``u_cluster_table.*``
+     - Middle of the north edge
+     - R90
+
+A register file is 8.36 um wide and 33.6 um high with all its pins on one long
+edge, so each column of three is 100.8 um high, and the orientations turn every
+pin edge towards the middle of the core. The cluster table is turned by R90,
+which puts its pin edge to the south, facing the pin edge of the partition.
+Every SRAM is flush with the core edges that it touches, so no row narrower
+than 14 um is left beside it, and each keeps a halo of 2 um free of rows on its
+inner sides. The register files are abutted within a column.
+
+Because the cluster table turns its M4 supply bars parallel to the M5 straps,
+it is joined to the grid from M6. The register files are joined from M5.
+
+Core size
+---------
+
+The core is sized for a starting utilization of 52%, counted as the area of the
+standard cells, with every flop taken as its scan twin and the taps included,
+over the area of the rows, which is the core less the SRAMs, their halos and
+the strips that get no rows. The script proceeds as follows:
+
+1. It sums the cell area of the netlist, taking each DFFHQN flop as the SDFH
+   flop that replaces it after the floorplan.
+2. It caps the core width so that the middle of the core lies within 50 um of
+   every register file: twice the width of a bank plus the reach across, less
+   4 um of margin.
+3. From that width downwards, it takes the first width at which the core,
+   sized for 52% in an even number of 0.27 um rows, is at least as high as a
+   bank column and its halo. A strip between the table and a column that is
+   narrower than 14 um gets no rows and counts with the halos.
+
+For the netlist of the run recorded in ``runs/`` the figures were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells with scan twins
+     - 2,821 um2 (18,151 cells, 3,826 flops)
+   * - SRAMs, halos and rowless strips
+     - 4,902 um2
+   * - Core
+     - 99.36 um by 105.30 um, 390 rows
+   * - Die, with four rows of margin on every side
+     - 101.52 um by 107.46 um, 398 rows
+   * - Strips beside the table
+     - 13.9 um, without rows
+   * - Starting utilization, measured over the rows
+     - 51.3% (910 taps and end caps)
+
+The margin of four rows between core and die keeps the M5 straps clear of the
+pins. The die height is an even number of rows, so the partition can be placed
+both upright (R0) and mirrored (MX) on the same row grid of the top.
+
+Fill engine
+-----------
+
+The cells of ``u_fill_engine`` and ``u_seed_finder``, which hold the visited
+bitmap and the seed bitmaps, are kept in an inclusive region under the cluster
+table. The region spans the height from 20 um above the bottom of the bank
+columns to the halo of the table, and is wide enough for the engine at 60%
+density. Other cells may also be placed in it. The check requires that the
+centre of the engine's cells lies within 50 um of every register file. In the
+recorded run it lay 40.9 um to 48.5 um from the six banks.
+
+Pins
+----
+
+All 284 signal pins lie on the south edge on M5, 0.192 um apart (four M5
+tracks), in one order from west to east: ``scan_in``, ``scan_en``, ``rst_n``,
+``tower_first``, ``tower_valid``, ``tower_data`` (bit 95 first),
+``cfg_seed_class``, ``cfg_grow_class``, ``clk``, ``cluster_ready``,
+``cluster_valid``, ``cluster_end``, ``cluster_status``, ``cluster_data`` (bit
+159 first) and ``scan_out``. Positions under the M5 straps are skipped. The same
+order serves all eight placements, because a mirror about the x axis keeps the
+order along the edge.
+
+Power and routing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails on every row, 0.018 um wide
+   * - M5
+     - Straps 0.12 um wide, 5.4 um pitch
+   * - M6
+     - Straps 0.288 um wide, 5.4 um pitch, and the supply pins
+   * - M2 to M6
+     - Signal routing; clocks from M4 up
+
+No metal lies above M6. Taps (``TAPCELL_ASAP7_75t_R``) stand at most 25 um
+apart in every row, and also close every row.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is replaced by its SDFH twin of the same
+drive and threshold, under its own name, with ``scan_en`` on SE. After a first
+placement by wire length the flops are split into four strips by x, of equal
+flop counts, and each strip is stitched row by row in a snake from
+``scan_in[k]`` to ``scan_out[k]``. The SDFH flop has only an inverting output,
+so each chain inverts at every stage. Design repair then builds the buffer tree
+of ``scan_en``. A synchronizer's first stage is never left at the end of a chain.
+
+Checks
+------
+
+``make check`` runs ``scripts/check_floorplan.py`` on the floorplan and the
+placed DEF. It holds the starting utilization to 52% within 2 points, the SRAM
+orientations, edges and halos, the reach of the fill engine, the pin edge,
+layer and bit order, the even row count, the four chains and their balance,
+the buffer tree of the scan enable, and the routing and supply layers.
+
+Top level
+=========
+
+``jsu_top`` holds the eight partitions in two rows of four, north and south
+of a horizontal spine that holds all of the top's own logic. Every partition
+turns its pin edge towards the spine. The floorplan is made by
+``flow/jsu_top/floorplan.tcl``, which takes the partition's size from its
+abstract, counts the spine's wires in the netlist and finds every object by
+query. You rebuild it with ``make floorplan-jsu_top``, after the partition's
+views (``make views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Partitions, west to east
+     - Orientation
+   * - North
+     - ``u_sector_0``, ``u_sector_2``, ``u_sector_4``, ``u_sector_6``
+     - R0, pins on the south edge
+   * - South
+     - ``u_sector_1``, ``u_sector_3``, ``u_sector_5``, ``u_sector_7``
+     - MX, so that the same pin edge faces north
+
+Columns are counted 0 to 3 from the west. The partitions touch the core on the
+north, south, west and east sides, and keep a halo of 1.08 um (four rows) free
+of the top's rows and lower grid.
+
+Sizes
+-----
+
+The usable routing tracks are taken as 80% of the tracks, less the straps. M4
+(0.048 um pitch) and M6 (0.064 um) give 20.8 and 15.6 tracks per um, and the
+M6 straps with their spacing take 12% of M6, which leaves 27.6 horizontal
+tracks per um. The spine is sized with 26, to leave room for the vias of the
+straps. M5 (0.048 um) and M7 (0.064 um) give 20.8 and 15.6 vertical tracks per
+um, and the M5 straps take 7% of M5, which leaves 28. A channel is sized with
+27.
+
+The channel between columns 2 and 3 carries the 257 bits of the pass-through
+across the south row and out through the north row. At 27 tracks per um they
+need 9.52 um, and the halos on both sides bring that to 11.68 um. The column
+pitch is rounded up to a multiple of the 5.4 um strap pitch, so that the top's
+M5 straps in the spine line up with the partition's own, which its pins keep
+clear of. All three channels have the width that results.
+
+The spine is sized for the wires that cross it just east of the collector,
+where they are most. These are the links of the four east partitions (1,092
+nets in the synthesized netlist), the jet path's inputs (235 bits) and the
+register bus between the AXI slave and the register files (136 bits), 1,463
+in all. At 26 tracks per um they need 56.3 um. The top's cells, with every
+flop taken as its scan twin, need 38.4 um at 50% utilization. The spine is
+kept to the specification's 60 um at least and rounded up to an even number
+of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Partition
+     - 101.52 um by 107.46 um
+   * - Column pitch and channel
+     - 113.40 um, 11.88 um
+   * - Spine
+     - 60.48 um, 224 rows
+   * - Core
+     - 441.72 um by 275.40 um
+   * - Die, with four rows of margin on every side
+     - 443.88 um by 277.56 um
+   * - Top cells with scan twins, at the floorplan
+     - 8,479 um2
+
+The die comes out at 1.6 to 1 rather than 2 to 1, because the partition is
+taller than it is wide. Two rows and the spine fix the height, and four
+columns with channels of at most 12 um fix the width.
+
+Regions
+-------
+
+Flat synthesis keeps the module name only in the names of registers, so the
+regions hold registers, and their logic follows them in placement. Each region
+is inclusive: other cells may be placed in it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Place
+   * - ``passthrough``
+     - The three stages of ``u_passthrough``
+     - Across the spine's height, as wide as the channel between columns 2 and 3, above it
+   * - ``collector``
+     - ``u_collector``
+     - The middle of the spine, at the channel between columns 1 and 2, sized for 50% density
+   * - ``resets``
+     - ``u_core_reset`` and ``u_config_reset``
+     - 5 um square just west of the collector
+   * - ``stream_k``
+     - Partition *k*'s stream register (``sector_data``, ``sector_valid``, ``sector_first``, the class settings) and ``sector_rst_n[k]``
+     - A 5.4 um band of the spine beside the partition, as wide as its tower pins
+
+The clk reset synchronizers sit in the middle of the die so that their
+output reaches both ends of the spine within a cycle. Soft placement
+blockages keep logic out of the channels beside the partitions. The channels
+keep their rows, taps, rails and straps, and the legalizer may still place a
+few cells there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Place
+   * - West
+     - ``tower_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (540 pins)
+     - M4 and M6 in turn
+     - Within the spine, at least 5.4 um from its edges
+   * - East
+     - ``jet_*``, ``s_axi_*``, ``axi_rst_n`` (174 pins)
+     - M4 and M6 in turn
+     - Middle of the spine
+   * - South
+     - ``clk``, ``axi_clk``
+     - M7
+     - Side by side, 0.64 um apart, in the middle of the channel between columns 1 and 2
+   * - South
+     - ``trk_in_*`` (257 pins)
+     - M5 and M7 in turn
+     - Across the channel between columns 2 and 3
+   * - North
+     - ``trk_out_*`` (257 pins)
+     - M5 and M7 in turn
+     - Across the same channel
+
+An M6 pin skips the positions of the spine's M6 straps, and an M5 pin those of
+the channel's M5 straps. Signals are routed on M2 to M7, clocks on M4 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Where
+   * - M1, M2
+     - Rails on every row, 0.018 um wide
+     - Spine and channels
+   * - M5
+     - 0.12 um wide, 5.4 um pitch, lined up with the partition's M5 straps
+     - Spine and channels
+   * - M6
+     - 0.288 um wide, 5.4 um pitch
+     - Spine and channels
+   * - M7
+     - Pairs of 0.544 um, 2.7 um apart, five pairs a column (22.68 um pitch)
+     - Over the partitions and across the spine, none in the channels
+   * - M8
+     - 1.6 um wide, VDD and VSS 5.4 um apart, 10.8 um pitch for each net
+     - Whole core
+   * - M9
+     - 1.6 um wide, VDD and VSS 5.4 um apart, 10.8 um pitch for each net; the supply pins
+     - Whole core
+
+M6 and M8 both run horizontally, so the partitions' M6 supply pins are joined
+to the M8 and M9 straps through the M7 pairs above them. The pairs stay out of
+the channels, which the pass-through and the clocks cross on M7. The cuts
+between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um
+apart, because pdngen's closer default breaks the kit's via spacing.
+
+The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
+for each net, the two nets interleaved on a 20 um grid like a chessboard. For
+the drop analysis each bump is modelled as four feed points on every M9 strap
+of its net that lies under it. ``make bumps`` writes them with
+``scripts/bumps.py`` into ``flow/jsu_top/bumps.toml``, which the sign-off
+configuration includes. The script fails if a bump has no strap under it. For
+the floorplan above it lays 143 bumps of each net and 756 feed points of each.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is replaced by its SDFH twin, as in the
+partition. After a first placement by wire length each flop is assigned to the
+clock port that reaches its clock pin, through the clock gates. The ``clk``
+flops are split into three strips by x, of equal flop counts, for chains 8 to
+10, and the ``axi_clk`` flops form chain 11. Each strip is stitched row by row
+in a snake. The reset synchronizers keep their asynchronous-reset flops, which
+have no scan twin, and join no chain. Chains 0 to 7 run through the
+partitions, as the RTL connects them.
+
+Placement
+---------
+
+``make place-jsu_top`` places the top by wire length, stitches the chains,
+places again driven by timing, repairs slew and load (which also buffers the
+scan enable) and legalizes. ``make route-jsu_top`` then routes globally and
+draws the congestion map. Each stage checks that the constraints have no gap
+but the two resets, which set_max_delay alone bounds, that the partitions lie
+in the core on the grid, fixed and in an orientation that their LEF allows,
+and that every supply pin is connected.

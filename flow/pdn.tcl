@@ -1,0 +1,27 @@
+# Power grid
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# upright SRAMs: their M4 supply bars cross the M5 straps
+define_pdn_grid -name macros_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros_upright -layers {M4 M5}
+
+# Join turned SRAMs from M6, because their M4 bars then run beside the M5 straps.
+define_pdn_grid -name macros_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros_turned -layers {M4 M6}
+
+pdngen
