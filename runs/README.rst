@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at the slow corner
+(SS) in functional mode, with scan flops, clock gates, 5% OCV (10% on the
+SRAMs), 30 ps of setup and 8 ps of hold uncertainty, and ideal clocks, because
+no clock tree is built yet. Hold before the tree is an estimate only. The
+SRAM timing is an estimate, because their Liberty is a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - `jsu_sector_place_1 <jsu_sector_place_1.rst>`_
+     - jsu_sector
+     - detailed placement
+     - -19.4
+     - -58.8
+     - -7.0
+     - 0.0996
+     - not routed
+     - 3,054
+     - 20,723
+   * - `jsu_top_synth_1 <jsu_top_synth_1.rst>`_
+     - jsu_top
+     - synthesis
+     - -16 (estimate)
+     -
+     -
+     -
+     - not placed
+     - 7,565
+     - 50,960
