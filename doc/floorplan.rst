@@ -200,8 +200,8 @@ nets in the synthesized netlist), the jet path's inputs (235 bits) and the
 register bus between the AXI slave and the register files (136 bits), 1,463
 in all. At 26 tracks per um they need 56.3 um. The top's cells, with every
 flop taken as its scan twin, need 38.4 um at 50% utilization. The spine is
-kept to the specification's 60 um at least and rounded up to an even number
-of rows.
+given at least 60 um, to leave room for the wiring of its own logic, and
+rounded up to an even number of rows.
 
 .. list-table::
    :header-rows: 1
@@ -340,10 +340,12 @@ After the floorplan every DFFHQN flop is replaced by its SDFH twin, as in the
 partition. After a first placement by wire length each flop is assigned to the
 clock port that reaches its clock pin, through the clock gates. The ``clk``
 flops are split into three strips by x, of equal flop counts, for chains 8 to
-10, and the ``axi_clk`` flops form chain 11. Each strip is stitched row by row
-in a snake. The reset synchronizers keep their asynchronous-reset flops, which
-have no scan twin, and join no chain. Chains 0 to 7 run through the
-partitions, as the RTL connects them.
+10, and the ``axi_clk`` flops form chain 11. Each strip is stitched in a snake
+by columns 5.4 um wide, south to north and back. In the low, wide spine rows
+would make every row of flops cross its strip, some 220 horizontal wires at
+every point, which overflowed the global route. The reset synchronizers keep
+their asynchronous-reset flops, which have no scan twin, and join no chain.
+Chains 0 to 7 run through the partitions, as the RTL connects them.
 
 Placement
 ---------

@@ -40,3 +40,13 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - not placed
      - 7,565
      - 50,960
+   * - `jsu_top_place_1 <jsu_top_place_1.rst>`_
+     - jsu_top
+     - global route
+     - -80.8
+     - -9,414
+     - -5.4
+     - 0 (global route)
+     - no detailed route
+     - 9,354
+     - 60,521

@@ -7,7 +7,6 @@ set db [ord::get_db]
 set chip [ord::get_db_block]
 set dbu [$chip getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double($::dbu)} }
-proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # partitions
@@ -161,19 +160,22 @@ hold_in_region collector [list [expr {$middle - $half}] [expr {$spine_bottom + $
 
 # Put the clk reset synchronizers beside the collector, so that the reset reaches both ends of the spine in one cycle.
 lassign [cells_matching {^u_(core|config)_reset\.}] reset_cells reset_area
-set east [expr {$middle - $half - 1.0}]
+set reset_east [expr {$middle - $half - 1.0}]
 set centre [expr {($spine_bottom + $spine_top) / 2}]
-hold_in_region resets [list [expr {$east - 5.0}] [expr {$centre - 2.5}] $east [expr {$centre + 2.5}]] $reset_cells
+hold_in_region resets [list [expr {$reset_east - 5.0}] [expr {$centre - 2.5}] $reset_east [expr {$centre + 2.5}]] $reset_cells
 
-# Put the stream register of each partition beside its tower pins.
+# Put the stream register of each partition beside its tower pins, its bits counted by the partition's ports.
+set ports [lmap mterm [$partition_master getMTerms] { $mterm getName }]
+set stream_bits [llength [lsearch -all $ports tower_data*]]
+set class_bits [llength [lsearch -all $ports cfg_seed_class*]]
 set stream_cells [dict create]
 set stream_area [dict create]
 foreach inst [$chip getInsts] {
   set name [$inst getName]
   if {[regexp {^u_tower_dist\.sector_data\\?\[(\d+)\\?\]} $name -> bit]} {
-    set sector [expr {$bit / 96}]
+    set sector [expr {$bit / $stream_bits}]
   } elseif {[regexp {^u_tower_dist\.sector_(?:seed|grow)_class\\?\[(\d+)\\?\]} $name -> bit]} {
-    set sector [expr {$bit / 2}]
+    set sector [expr {$bit / $class_bits}]
   } elseif {![regexp {^(?:u_tower_dist\.sector_(?:valid|first)|sector_rst_n)\\?\[(\d+)\\?\]} $name -> sector]} {
     continue
   }

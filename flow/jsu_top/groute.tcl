@@ -3,6 +3,8 @@
 source flow/jsu_top/setup.tcl
 set out $::env(OUT_DIR)
 
+# Remove the last report, because the router writes none when nothing overflows.
+file delete -force $out/4_congestion.rpt
 global_route -guide_file $out/4_groute.guide -congestion_report_file $out/4_congestion.rpt -allow_congestion -verbose
 
 # slow-corner setup on the global routes

@@ -1,14 +1,5 @@
 # jsu_top pins
 
-# Return the bits of a bus, the highest first.
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
 # Return the ports whose names match a pattern, in bus order, the highest bit first.
 proc ports_matching {pattern} {
   set names [lmap bterm [$::chip getBTerms] { set name [$bterm getName]; if {[string match $pattern $name]} { set name } else continue }]
@@ -51,7 +42,7 @@ set m6_straps [list M6 [expr {$core_margin + 0.513}] -0.25 0.65]
 set m5_straps [list M5 [expr {$core_margin + 1.38}] -0.15 0.35]
 
 # west: links, resets and scan
-set west [concat [bus_bits tower_data 512] {tower_valid tower_first rst_n scan_en} [bus_bits scan_in 12] [bus_bits scan_out 12]]
+set west [concat [ports_matching tower_data*] {tower_valid tower_first rst_n scan_en} [ports_matching scan_in*] [ports_matching scan_out*]]
 place_side $west west $edge_layers $spine_low $spine_high $m6_straps
 
 # east: jets and the register bus
@@ -67,8 +58,8 @@ place_pin -pin_name axi_clk -layer M7 -location [list [expr {$middle + 0.32}] 0]
 # pass-through, in on the south edge and out on the north edge of the track channel
 set left [expr {[column_x $track_channel] + $partition_width + $partition_halo}]
 set right [expr {[column_x [expr {$track_channel + 1}]] - $partition_halo}]
-place_side [concat [bus_bits trk_in_data 256] trk_in_valid] south $crossing_layers $left $right $m5_straps
-place_side [concat [bus_bits trk_out_data 256] trk_out_valid] north $crossing_layers $left $right $m5_straps
+place_side [ports_matching trk_in_*] south $crossing_layers $left $right $m5_straps
+place_side [ports_matching trk_out_*] north $crossing_layers $left $right $m5_straps
 
 set placed 0
 foreach bterm [$chip getBTerms] {

@@ -18,12 +18,12 @@ set partition_halo 1.08
 
 # floorplan
 set row_height 0.27
-set site_width 0.054
 set core_margin 1.08
 set strap_pitch 5.4
 set channel_limit 12.0
 set spine_min 60.0
 set spine_utilization 0.5
+set tap_distance 25
 
 # Wires that cross the spine east of the collector besides the partition links: the jet path's inputs and the register bus.
 set path_wires 235
@@ -42,7 +42,6 @@ set stream_depth 5.4
 # pins
 set edge_layers {M4 M6}
 set crossing_layers {M5 M7}
-set tap_distance 25
 
 # scan: chains 8 to 10 on clk, chain 11 on axi_clk
 set scan_enable scan_en

@@ -32,8 +32,8 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which the grid's drop analysis needs.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use [concat $dont_use_cells $block_dont_use]
 set_thread_count $::env(THREADS)

@@ -32,8 +32,9 @@ $(TOP)/4_groute.odb: $(TOP)/3_place.odb flow/jsu_top/groute.tcl scripts/congesti
 	@echo "groute: jsu_top"
 	$(TOP_ENV) FROM_DB=$< $(LAYOUT) flow/jsu_top/groute.tcl > $(@D)/4_groute.log 2>&1 || (tail -20 $(@D)/4_groute.log; exit 1)
 	@grep -E "^groute:" $(@D)/4_groute.log
-	python3 scripts/congestion_map.py --def $(@D)/3_place.def --lef $(VIEWS)/jsu_sector.lef --block jsu_sector \
-	  --report $(@D)/4_congestion.rpt --image $(@D)/4_congestion.png
+	@grep -E "^Total " $(@D)/4_groute.log | awk '{print "groute: overflow " $$NF " tracks, " $$4 " of the tracks used"}'
+	python3 scripts/congestion_map.py --def $(@D)/3_place.def --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --lef $(VIEWS)/jsu_sector.lef --block jsu_sector --guides $(@D)/4_groute.guide --image $(@D)/4_congestion.png
 
 # feed points of the bumps on the M9 straps
 bumps: $(TOP)/2_floorplan.odb
