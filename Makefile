@@ -82,13 +82,13 @@ include flow/jsu_top/top.mk
 
 # model and testbench
 model-test:
-	python3 -m pytest -q model
+	python3 -m unittest discover -s model
 
 bench:
 	$(SIGNOFF) run signoff/jsu_top.toml --only design,bench
 
 cases:
-	$(SIGNOFF) run signoff/jsu_top.toml --only bench -v
+	python3 scripts/gen_cases.py
 
 clean:
 	rm -rf $(BUILD)/jsu_sector $(BUILD)/jsu_top $(BUILD)/signoff

@@ -134,6 +134,9 @@ module jsu_collector
     end
   end
 
+  // no record before its event's axes
+  assert property (@(posedge clk) disable iff (!rst_n) rec_valid |-> axes_ready[parity]);
+
   // axes and radius of the event
   always_ff @(posedge clk) begin
     if (!rst_n) begin

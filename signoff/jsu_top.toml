@@ -1,5 +1,5 @@
 # Top level jsu_top: implementation
-include = "signoff/jsu_top.limits.toml"
+include = ["signoff/jsu_top.limits.toml", "flow/jsu_top/bumps.toml"]
 design = "designs/jsu_top.json"
 related_clocks = [["clk", "axi_clk"]]
 
