@@ -34,7 +34,7 @@ defined.
 Record path
 -----------
 
-A record sampled at edge *t* is in its jet's sums after edge *t* + 5. One
+A record sampled at edge *t* is in its jet's sums after edge *t* + 7. One
 record can enter every cycle, and nothing in the path ever waits.
 
 .. list-table::
@@ -48,24 +48,31 @@ record can enter every cycle, and nothing in the path ever waits.
      - Input register.
    * - D1
      - *t* + 1
-     - Centroid numerators, seed phi *p*, ``e + e_halo``, first quotient bits.
+     - Eta numerator and quotient bit 6, seed phi *p*, ``e + e_halo``.
    * - D2
      - *t* + 2
-     - Last quotient bits.
-   * - A1
+     - Eta bits 5 and 4, phi numerator and quotient bit 4.
+   * - D3
      - *t* + 3
-     - Distance to every axis, nearer axis of each pair, first moments.
-   * - A2
+     - Eta bits 3 and 2, phi bits 3 and 2, *u* ``e`` and *v* ``e``.
+   * - D4
      - *t* + 4
+     - Last quotient bits, first moments.
+   * - A1
+     - *t* + 5
+     - Distance to every axis, nearer axis of each pair, products of the second moments.
+   * - A2
+     - *t* + 6
      - Nearest axis, second moments.
    * - ACC
-     - *t* + 5
+     - *t* + 7
      - Read the jet's sums, add the record in the jet's frame, write back.
 
 The centroid offset floor((2 ``sx`` + ``e``) / 2 ``e``) equals
 floor((``sx`` + floor(``e``/2)) / ``e``). The divider adds 64 ``e`` to the
 numerator, so that it is positive, and takes 7 quotient bits; phi adds 16 ``e``
-and takes 5. The distance is formed as (``seed_eta`` - 64 - *ae*) + quotient,
+and takes 5. Each divider stage does at most two restoring steps, and the
+first stage, which also forms the numerator, does one. The distance is formed as (``seed_eta`` - 64 - *ae*) + quotient,
 which is the centroid minus the axis without a separate centroid adder.
 
 The axes and the radius, with values under 64 raised to 64, are captured at
@@ -154,7 +161,9 @@ Finalize
 --------
 
 The finalize reads one jet in two cycles. Phase 0 presents E, XX, X and XY to
-the two product units, phase 1 presents E, YY, Y and -X with Y. The units give
+the product units, phase 1 presents E, YY, Y and -X with Y. The products are
+registered, and the differences and the sum of the two phases are taken in
+the next cycle. This gives
 
 * phase 0: A = E XX - X\ :sup:`2` and E XY,
 * phase 1: B = E YY - Y\ :sup:`2` and C = E XY - X Y.
@@ -164,11 +173,14 @@ single leading-one position gives the shift k of the specification's step 2.
 4 (ab - c\ :sup:`2`) never exceeds (a + b)\ :sup:`2`, because their difference is
 (a - b)\ :sup:`2` + 4c\ :sup:`2`, so the quotient floor(1020 (ab - c\ :sup:`2`) /
 (a + b)\ :sup:`2`) fits 8 bits and needs no clamp. A numerator of 0 or less,
-which includes a + b = 0, gives 0.
+which includes a + b = 0, gives 0. The products ab, c\ :sup:`2` and the sum
+a + b are registered before the numerator and the square of the sum are
+formed.
 
 The EM fraction uses floor(floor(255 EM / 16) / E), which equals
 floor(255 EM / 16 E), so both fractions divide by E on one divider: the EM
-fraction in phase 0, the leading fraction in phase 1. E = 0 gives 0 for both.
+fraction in phase 0, the leading fraction in phase 1. The numerators are
+scaled by 255 in the cycle after the read. E = 0 gives 0 for both.
 
 A jet without an axis has no records, so its sums read as zero and all its
 fields come out 0. Its axis fields are forced to 0.
@@ -184,30 +196,30 @@ Let *C* be the edge that samples ``event_close``. All edges below are for
 
    * - Edge
      - Event
-   * - *C* + 4
+   * - *C* + 6
      - The event's sums are complete.
-   * - *C* + 5
+   * - *C* + 7
      - The event is kept or dropped. ``events_lost_pulse`` is high after this edge if it is dropped.
-   * - *C* + 6 + 2 *j*, *C* + 7 + 2 *j*
+   * - *C* + 8 + 2 *j*, *C* + 9 + 2 *j*
      - The finalize takes jet *j*'s sums, and releases them at the second edge.
-   * - *C* + 16 + 2 *j*
+   * - *C* + 21 + 2 *j*
      - Jet *j*'s record is first offered on the jet link.
-   * - *C* + 14 + 2 ``N_JETS``
-     - The last record is offered: 38 cycles for 12 jets, within the 44 allowed.
+   * - *C* + 19 + 2 ``N_JETS``
+     - The last record is offered: 43 cycles for 12 jets, within the 44 allowed.
 
-The finalize reads the sums and the captured axes up to edge *C* + 5 + 2
+The finalize reads the sums and the captured axes up to edge *C* + 7 + 2
 ``N_JETS``. A record or a close of the next event sampled by then would
 disturb them, so the path needs the next event's first ``rec_valid`` and its
-``event_close`` at least 2 ``N_JETS`` + 6 cycles after *C* (30 for 12 jets).
+``event_close`` at least 2 ``N_JETS`` + 8 cycles after *C* (32 for 12 jets).
 The top gives at least 32 for the first record, and the assertions below flag
 a close that comes too early. ``unassociated_pulse`` is high for one cycle
-after edge *t* + 4 for each unassociated record sampled at *t*.
+after edge *t* + 6 for each unassociated record sampled at *t*.
 
 Output rule
 -----------
 
 The output buffer holds one event's records. An event is finished when its
-sums are complete, and the decision is taken at edge *C* + 5:
+sums are complete, and the decision is taken at edge *C* + 7:
 
 * If no record of the previous kept event is left to send, or its last record
   is taken at this edge, the event is kept. Its records are written into the

@@ -72,7 +72,9 @@ Edges count from edge 0, at which an event's first word is at the west pins.
    * - 5
      - The partitions take word 0.
    * - 128
-     - The event is complete, its parity toggles and ``EVENTS_DONE`` counts it.
+     - The event is complete and its parity toggles.
+   * - 130
+     - ``EVENTS_DONE`` counts the event.
    * - 129
      - The collector opens the event.
    * - 132
@@ -130,7 +132,9 @@ its columns 0 and 1, and sector 7 takes phi 0 and 1 as its columns 10 and 11.
 The classification of a word uses the thresholds of its eta group, which a
 register selects one edge ahead. A first word uses the staged thresholds of
 group 0 when a commit waits, because the settings in use change at the edge
-that admits it.
+that admits it. Each link has its own copy of this register and of the
+first-word flag that chooses between them, so that every copy drives the 12
+comparators of its own four towers only.
 
 Event admission
 ---------------
@@ -210,6 +214,14 @@ drained record. ``event_truncated`` is high when any link's end
 of this event carried the truncated or limit flag. The axes and ``radius_sq``
 given to the jet path come from registers that change only when the collector
 opens the next event, more than 32 cycles after ``event_close``.
+
+Counters
+--------
+
+Every counter registers its step before the 32-bit increment, because the
+step comes from another unit. A count therefore appears two edges after the
+register that drives its step, and a read that comes within those two edges
+returns the old count.
 
 Register bus
 ------------

@@ -96,29 +96,41 @@ module jsu_jet_assoc
     r_link <= rec_link;
   end
 
-  // stage D1: dividends, seed phi, lead energy, first quotient bits
+  // record fields carried through the division
+  typedef struct packed {
+    logic [18:0]        e;
+    logic [22:0]        em;
+    logic [19:0]        lead;
+    logic [5:0]         seed_eta;
+    logic [5:0]         phi;
+    logic signed [24:0] sx;
+    logic signed [22:0] sy;
+    logic [4:0]         exponent;
+    logic [11:0]        sxx;
+    logic [11:0]        syy;
+    logic signed [11:0] sxy;
+  } record_terms_t;
+
+  // stage D1: dividend of eta, seed phi, lead energy, first eta quotient bit
   // The centroid offsets floor((2s + e) / 2e) equal floor((s + floor(e/2)) / e).
   // Adding 64e (eta) and 16e (phi) keeps the numerators positive, so the
   // quotients come offset by 64 and 16. They are exact while -64.5e < sx <
   // 63.5e and -16.5e < sy < 15.5e, which every record of a 64-ring, 12-column
   // window meets.
   logic [25:0] eta_num;
-  logic [23:0] phi_num;
   logic [5:0]  r_phi;
 
   assign eta_num = 26'(r_rec.sx) + {1'b0, r_rec.e, 6'b0} + 26'(r_rec.e[18:1]);
-  assign phi_num = 24'(r_rec.sy) + {1'b0, r_rec.e, 4'b0} + 24'(r_rec.e[18:1]);
   assign r_phi = {r_link, 3'b000} + 6'(r_rec.seed_col) - 6'd2;
 
   logic [6:0] eta_quotient;
-  logic [4:0] phi_quotient;
 
   jsu_divider #(
     .NUM_BITS    (26),
     .DEN_BITS    (19),
     .QUO_BITS    (7),
-    .FIRST_STEPS (3),
-    .STEPS       (4),
+    .FIRST_STEPS (1),
+    .STEPS       (2),
     .TAG_BITS    (1)
   ) u_eta_divider (
     .clk      (clk),
@@ -130,36 +142,9 @@ module jsu_jet_assoc
     .tag_out  ()
   );
 
-  jsu_divider #(
-    .NUM_BITS    (24),
-    .DEN_BITS    (19),
-    .QUO_BITS    (5),
-    .FIRST_STEPS (2),
-    .STEPS       (3),
-    .TAG_BITS    (1)
-  ) u_phi_divider (
-    .clk      (clk),
-    .num      (phi_num),
-    .den      (r_rec.e),
-    .zero     (1'b0),
-    .tag_in   (1'b0),
-    .quotient (phi_quotient),
-    .tag_out  ()
-  );
-
-  logic                d1_valid;
-  logic                d1_close;
-  logic [18:0]         d1_e;
-  logic [22:0]         d1_em;
-  logic [19:0]         d1_lead;
-  logic [5:0]          d1_seed_eta;
-  logic [5:0]          d1_phi;
-  logic signed [24:0]  d1_sx;
-  logic signed [22:0]  d1_sy;
-  logic [4:0]          d1_exponent;
-  logic [11:0]         d1_sxx;
-  logic [11:0]         d1_syy;
-  logic signed [11:0]  d1_sxy;
+  logic          d1_valid;
+  logic          d1_close;
+  record_terms_t d1_terms;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,33 +154,48 @@ module jsu_jet_assoc
       d1_valid <= r_valid;
       d1_close <= r_close;
     end
-    d1_e <= r_rec.e;
-    d1_em <= r_rec.em;
-    d1_lead <= 20'(r_rec.e) + 20'(r_rec.e_halo);
-    d1_seed_eta <= r_rec.seed_eta;
-    d1_phi <= r_phi;
-    d1_sx <= r_rec.sx;
-    d1_sy <= r_rec.sy;
-    d1_exponent <= r_rec.exponent;
-    d1_sxx <= r_rec.sxx_mant;
-    d1_syy <= r_rec.syy_mant;
-    d1_sxy <= r_rec.sxy_mant;
+    d1_terms.e <= r_rec.e;
+    d1_terms.em <= r_rec.em;
+    d1_terms.lead <= 20'(r_rec.e) + 20'(r_rec.e_halo);
+    d1_terms.seed_eta <= r_rec.seed_eta;
+    d1_terms.phi <= r_phi;
+    d1_terms.sx <= r_rec.sx;
+    d1_terms.sy <= r_rec.sy;
+    d1_terms.exponent <= r_rec.exponent;
+    d1_terms.sxx <= r_rec.sxx_mant;
+    d1_terms.syy <= r_rec.syy_mant;
+    d1_terms.sxy <= r_rec.sxy_mant;
   end
 
-  // stage D2: last quotient bits
-  logic                d2_valid;
-  logic                d2_close;
-  logic [18:0]         d2_e;
-  logic [22:0]         d2_em;
-  logic [19:0]         d2_lead;
-  logic [5:0]          d2_seed_eta;
-  logic [5:0]          d2_phi;
-  logic signed [24:0]  d2_sx;
-  logic signed [22:0]  d2_sy;
-  logic [4:0]          d2_exponent;
-  logic [11:0]         d2_sxx;
-  logic [11:0]         d2_syy;
-  logic signed [11:0]  d2_sxy;
+  // stage D2: dividend of phi, first phi quotient bit, eta bits 5 and 4
+  // Phi starts a stage behind eta and takes one bit fewer in its first stage,
+  // so that both quotients are ready together.
+  logic [23:0] phi_num;
+
+  assign phi_num = 24'(d1_terms.sy) + {1'b0, d1_terms.e, 4'b0} + 24'(d1_terms.e[18:1]);
+
+  logic [4:0] phi_quotient;
+
+  jsu_divider #(
+    .NUM_BITS    (24),
+    .DEN_BITS    (19),
+    .QUO_BITS    (5),
+    .FIRST_STEPS (1),
+    .STEPS       (2),
+    .TAG_BITS    (1)
+  ) u_phi_divider (
+    .clk      (clk),
+    .num      (phi_num),
+    .den      (d1_terms.e),
+    .zero     (1'b0),
+    .tag_in   (1'b0),
+    .quotient (phi_quotient),
+    .tag_out  ()
+  );
+
+  logic          d2_valid;
+  logic          d2_close;
+  record_terms_t d2_terms;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,24 +205,154 @@ module jsu_jet_assoc
       d2_valid <= d1_valid;
       d2_close <= d1_close;
     end
-    d2_e <= d1_e;
-    d2_em <= d1_em;
-    d2_lead <= d1_lead;
-    d2_seed_eta <= d1_seed_eta;
-    d2_phi <= d1_phi;
-    d2_sx <= d1_sx;
-    d2_sy <= d1_sy;
-    d2_exponent <= d1_exponent;
-    d2_sxx <= d1_sxx;
-    d2_syy <= d1_syy;
-    d2_sxy <= d1_sxy;
+    d2_terms <= d1_terms;
   end
 
-  // stage A1: distance to each axis, nearer of each pair
+  // stage D3: offsets of the seed from eta 32 and phi 32, times e
+  // The sums are taken about those lines, so that the record terms need no
+  // axis, and each jet's phi wrap is added in stage ACC.
+  logic signed [5:0] d2_u;
+  logic signed [5:0] d2_v;
+
+  assign d2_u = $signed(d2_terms.seed_eta ^ 6'h20);
+  assign d2_v = $signed(d2_terms.phi ^ 6'h20);
+
+  logic               d3_valid;
+  logic               d3_close;
+  record_terms_t      d3_terms;
+  logic signed [24:0] d3_ue;
+  logic signed [24:0] d3_ve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d3_valid <= 1'b0;
+      d3_close <= 1'b0;
+    end else begin
+      d3_valid <= d2_valid;
+      d3_close <= d2_close;
+    end
+    d3_terms <= d2_terms;
+    d3_ue <= 25'(d2_u * $signed({1'b0, d2_terms.e}));
+    d3_ve <= 25'(d2_v * $signed({1'b0, d2_terms.e}));
+  end
+
+  // stage D4: first moments, seed offsets from every axis, last quotient bits
   // The centroid is the seed plus the offset quotient, so seed and axis are
-  // summed first, off the path of the quotients. The seed's phi offset from
+  // summed here, off the path of the quotients. The seed's phi offset from
   // the axis tells whether the seed lies 64 columns up or down in the jet's
   // frame.
+  logic               d4_valid;
+  logic               d4_close;
+  record_terms_t      d4_terms;
+  logic signed [24:0] d4_x;
+  logic signed [25:0] d4_y;
+  logic signed [26:0] d4_x_sum;
+  logic signed [25:0] d4_y_sum;
+  logic signed [7:0]  d4_eta_base  [N_JETS];
+  logic [5:0]         d4_phi_base  [N_JETS];
+  logic               d4_wrap_up   [N_JETS];
+  logic               d4_wrap_down [N_JETS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d4_valid <= 1'b0;
+      d4_close <= 1'b0;
+    end else begin
+      d4_valid <= d3_valid;
+      d4_close <= d3_close;
+    end
+    d4_terms <= d3_terms;
+    d4_x <= 25'(d3_terms.sx + d3_ue);
+    d4_y <= 26'(d3_terms.sy) + 26'(d3_ve);
+    d4_x_sum <= {d3_terms.sx[24], d3_terms.sx, 1'b0} + 27'(d3_ue);
+    d4_y_sum <= {{2{d3_terms.sy[22]}}, d3_terms.sy, 1'b0} + 26'(d3_ve);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < N_JETS; j++) begin
+      logic [5:0]        axis_eta_pos;
+      logic [5:0]        axis_phi_pos;
+      logic signed [6:0] seed_offset;
+      axis_eta_pos = {axis_eta_q[3*j +: 3], 3'd4};
+      axis_phi_pos = {axis_phi_q[3*j +: 3], 3'd4};
+      seed_offset = $signed({1'b0, d3_terms.phi}) - $signed({1'b0, axis_phi_pos});
+      d4_eta_base[j] <= $signed({2'b0, d3_terms.seed_eta}) - $signed({2'b0, axis_eta_pos}) - 8'sd64;
+      d4_phi_base[j] <= d3_terms.phi - axis_phi_pos - 6'd16;
+      d4_wrap_up[j] <= seed_offset < -7'sd32;
+      d4_wrap_down[j] <= seed_offset > 7'sd31;
+    end
+  end
+
+  // stage A1: distance to each axis
+  logic        axis_hit      [N_JETS];
+  logic [12:0] axis_distance [N_JETS];
+
+  always_comb begin
+    for (int j = 0; j < N_JETS; j++) begin
+      logic signed [6:0] d_eta;
+      logic signed [5:0] d_phi;
+      d_eta = 7'(d4_eta_base[j] + $signed({1'b0, eta_quotient}));
+      d_phi = $signed(d4_phi_base[j] + 6'(phi_quotient));
+      axis_distance[j] = 13'(d_eta * d_eta) + 13'(d_phi * d_phi);
+      axis_hit[j] = axis_valid_q[j] && axis_distance[j] <= 13'(radius_q);
+    end
+  end
+
+  // second-moment products about eta 32 and phi 32
+  logic signed [5:0] d4_u;
+  logic signed [5:0] d4_v;
+
+  assign d4_u = $signed(d4_terms.seed_eta ^ 6'h20);
+  assign d4_v = $signed(d4_terms.phi ^ 6'h20);
+
+  logic                a1_valid;
+  logic                a1_close;
+  logic                a1_hit       [N_JETS];
+  logic [12:0]         a1_distance  [N_JETS];
+  logic                a1_wrap_up   [N_JETS];
+  logic                a1_wrap_down [N_JETS];
+  logic [18:0]         a1_e;
+  logic [22:0]         a1_em;
+  logic [19:0]         a1_lead;
+  logic signed [24:0]  a1_x;
+  logic signed [25:0]  a1_y;
+  logic [30:0]         a1_sxx_full;
+  logic [31:0]         a1_syy_full;
+  logic [30:0]         a1_sxy_full;
+  logic signed [30:0]  a1_xx_term;
+  logic signed [31:0]  a1_yy_term;
+  logic signed [30:0]  a1_vx;
+  logic signed [30:0]  a1_usy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a1_valid <= 1'b0;
+      a1_close <= 1'b0;
+    end else begin
+      a1_valid <= d4_valid;
+      a1_close <= d4_close;
+    end
+    for (int j = 0; j < N_JETS; j++) begin
+      a1_hit[j] <= axis_hit[j];
+      a1_distance[j] <= axis_distance[j];
+      a1_wrap_up[j] <= d4_wrap_up[j];
+      a1_wrap_down[j] <= d4_wrap_down[j];
+    end
+    a1_e <= d4_terms.e;
+    a1_em <= d4_terms.em;
+    a1_lead <= d4_terms.lead;
+    a1_x <= d4_x;
+    a1_y <= d4_y;
+    a1_sxx_full <= 31'(d4_terms.sxx) << d4_terms.exponent;
+    a1_syy_full <= 32'(d4_terms.syy) << d4_terms.exponent;
+    a1_sxy_full <= 31'(d4_terms.sxy) << d4_terms.exponent;
+    a1_xx_term <= 31'(d4_u * d4_x_sum);
+    a1_yy_term <= 32'(d4_v * d4_y_sum);
+    a1_vx <= 31'(d4_v * d4_x);
+    a1_usy <= 31'(d4_u * d4_terms.sy);
+  end
+
+  // stage A2: nearest axis, the lower index on a tie, and the record's terms
   typedef struct packed {
     logic        hit;
     logic [12:0] distance;
@@ -231,146 +361,34 @@ module jsu_jet_assoc
     logic        wrap_down;
   } candidate_t;
 
-  localparam int PAIRS = (N_JETS + 1) / 2;
-
   function automatic candidate_t nearer(input candidate_t low, input candidate_t high);
     if (high.hit && (!low.hit || high.distance < low.distance))
       return high;
     return low;
   endfunction
 
-  candidate_t axis_candidate [2*PAIRS];
-  candidate_t pair_nearer    [PAIRS];
-
-  always_comb begin
-    for (int j = 0; j < 2 * PAIRS; j++) begin
-      axis_candidate[j] = '0;
-      if (j < N_JETS) begin
-        logic [5:0]        axis_eta_pos;
-        logic [5:0]        axis_phi_pos;
-        logic signed [7:0] eta_base;
-        logic [5:0]        phi_base;
-        logic signed [6:0] d_eta;
-        logic signed [5:0] d_phi;
-        logic signed [6:0] seed_offset;
-        logic [12:0]       distance;
-        axis_eta_pos = {axis_eta_q[3*j +: 3], 3'd4};
-        axis_phi_pos = {axis_phi_q[3*j +: 3], 3'd4};
-        eta_base = $signed({2'b0, d2_seed_eta}) - $signed({2'b0, axis_eta_pos}) - 8'sd64;
-        phi_base = d2_phi - axis_phi_pos - 6'd16;
-        d_eta = 7'(eta_base + $signed({1'b0, eta_quotient}));
-        d_phi = $signed(phi_base + 6'(phi_quotient));
-        distance = 13'(d_eta * d_eta) + 13'(d_phi * d_phi);
-        seed_offset = $signed({1'b0, d2_phi}) - $signed({1'b0, axis_phi_pos});
-        axis_candidate[j].hit = axis_valid_q[j] && distance <= 13'(radius_q);
-        axis_candidate[j].distance = distance;
-        axis_candidate[j].jet = 4'(j);
-        axis_candidate[j].wrap_up = seed_offset < -7'sd32;
-        axis_candidate[j].wrap_down = seed_offset > 7'sd31;
-      end
-    end
-    for (int p = 0; p < PAIRS; p++)
-      pair_nearer[p] = nearer(axis_candidate[2*p], axis_candidate[2*p+1]);
-  end
-
-  // first moments about eta 32 and phi 32
-  // u and v are the seed's offsets from those lines. The frame is fixed, so
-  // that these terms need no axis, and each jet's phi wrap is added in A2.
-  logic signed [5:0]  d2_u;
-  logic signed [5:0]  d2_v;
-  logic signed [24:0] d2_ue;
-  logic signed [24:0] d2_ve;
-
-  assign d2_u = $signed(d2_seed_eta ^ 6'h20);
-  assign d2_v = $signed(d2_phi ^ 6'h20);
-  assign d2_ue = 25'(d2_u * $signed({1'b0, d2_e}));
-  assign d2_ve = 25'(d2_v * $signed({1'b0, d2_e}));
-
-  logic                a1_valid;
-  logic                a1_close;
-  logic                a1_hit       [PAIRS];
-  logic [12:0]         a1_distance  [PAIRS];
-  logic                a1_member    [PAIRS];
-  logic                a1_wrap_up   [PAIRS];
-  logic                a1_wrap_down [PAIRS];
-  logic [18:0]         a1_e;
-  logic [22:0]         a1_em;
-  logic [19:0]         a1_lead;
-  logic signed [5:0]   a1_u;
-  logic signed [5:0]   a1_v;
-  logic signed [24:0]  a1_x;
-  logic signed [25:0]  a1_y;
-  logic signed [26:0]  a1_x_sum;
-  logic signed [25:0]  a1_y_sum;
-  logic signed [22:0]  a1_sy;
-  logic [4:0]          a1_exponent;
-  logic [11:0]         a1_sxx;
-  logic [11:0]         a1_syy;
-  logic signed [11:0]  a1_sxy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a1_valid <= 1'b0;
-      a1_close <= 1'b0;
-    end else begin
-      a1_valid <= d2_valid;
-      a1_close <= d2_close;
-    end
-    for (int p = 0; p < PAIRS; p++) begin
-      a1_hit[p] <= pair_nearer[p].hit;
-      a1_distance[p] <= pair_nearer[p].distance;
-      a1_member[p] <= pair_nearer[p].jet[0];
-      a1_wrap_up[p] <= pair_nearer[p].wrap_up;
-      a1_wrap_down[p] <= pair_nearer[p].wrap_down;
-    end
-    a1_e <= d2_e;
-    a1_em <= d2_em;
-    a1_lead <= d2_lead;
-    a1_u <= d2_u;
-    a1_v <= d2_v;
-    a1_x <= 25'(d2_sx + d2_ue);
-    a1_y <= 26'(d2_sy) + 26'(d2_ve);
-    a1_x_sum <= {d2_sx[24], d2_sx, 1'b0} + 27'(d2_ue);
-    a1_y_sum <= {{2{d2_sy[22]}}, d2_sy, 1'b0} + 26'(d2_ve);
-    a1_sy <= d2_sy;
-    a1_exponent <= d2_exponent;
-    a1_sxx <= d2_sxx;
-    a1_syy <= d2_syy;
-    a1_sxy <= d2_sxy;
-  end
-
-  // stage A2: nearest axis, the lower index on a tie, and the record's terms
-  candidate_t round_nearer [4][8];
+  candidate_t round_nearer [5][16];
   candidate_t nearest;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      round_nearer[0][p] = '0;
-      if (p < PAIRS) begin
-        round_nearer[0][p].hit = a1_hit[p];
-        round_nearer[0][p].distance = a1_distance[p];
-        round_nearer[0][p].jet = 4'(2 * p) + 4'(a1_member[p]);
-        round_nearer[0][p].wrap_up = a1_wrap_up[p];
-        round_nearer[0][p].wrap_down = a1_wrap_down[p];
+    for (int j = 0; j < 16; j++) begin
+      round_nearer[0][j] = '0;
+      if (j < N_JETS) begin
+        round_nearer[0][j].hit = a1_hit[j];
+        round_nearer[0][j].distance = a1_distance[j];
+        round_nearer[0][j].jet = 4'(j);
+        round_nearer[0][j].wrap_up = a1_wrap_up[j];
+        round_nearer[0][j].wrap_down = a1_wrap_down[j];
       end
     end
-    for (int r = 0; r < 3; r++) begin
-      for (int p = 0; p < 8; p++)
-        round_nearer[r+1][p] = '0;
-      for (int p = 0; p < (4 >> r); p++)
-        round_nearer[r+1][p] = nearer(round_nearer[r][2*p], round_nearer[r][2*p+1]);
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 16; j++)
+        round_nearer[r+1][j] = '0;
+      for (int j = 0; j < (8 >> r); j++)
+        round_nearer[r+1][j] = nearer(round_nearer[r][2*j], round_nearer[r][2*j+1]);
     end
-    nearest = round_nearer[3][0];
+    nearest = round_nearer[4][0];
   end
-
-  // second moments about the same lines
-  logic [30:0] a1_sxx_full;
-  logic [31:0] a1_syy_full;
-  logic [30:0] a1_sxy_full;
-
-  assign a1_sxx_full = 31'(a1_sxx) << a1_exponent;
-  assign a1_syy_full = 32'(a1_syy) << a1_exponent;
-  assign a1_sxy_full = 31'(a1_sxy) << a1_exponent;
 
   logic                a2_valid;
   logic                a2_close;
@@ -404,9 +422,9 @@ module jsu_jet_assoc
     a2_lead <= a1_lead;
     a2_x <= a1_x;
     a2_y <= a1_y;
-    a2_xx <= $signed(a1_sxx_full) + 31'(a1_u * a1_x_sum);
-    a2_yy <= $signed(a1_syy_full) + 32'(a1_v * a1_y_sum);
-    a2_xy <= $signed(a1_sxy_full) + 31'(a1_v * a1_x) + 31'(a1_u * a1_sy);
+    a2_xx <= $signed(a1_sxx_full) + a1_xx_term;
+    a2_yy <= $signed(a1_syy_full) + a1_yy_term;
+    a2_xy <= $signed(a1_sxy_full) + a1_vx + a1_usy;
   end
 
   // event summed once its close has passed the records

@@ -88,16 +88,6 @@ module jsu_jet_final #(
   assign head_axis_phi = axis_valid_here ? jet_axis_phi[3*jet +: 3] : 3'd0;
 
   // operands
-  // The EM fraction is floor(floor(255 EM / 16) / E), which equals
-  // floor(255 EM / 16E), so both fractions divide by E.
-  logic [19:0] lead_capped;
-  logic [33:0] em_scaled;
-  logic [27:0] lead_scaled;
-
-  assign lead_capped = 22'(sum_lead) > sum_energy ? 20'(sum_energy) : sum_lead;
-  assign em_scaled = (34'(sum_em) << 8) - 34'(sum_em);
-  assign lead_scaled = (28'(lead_capped) << 8) - 28'(lead_capped);
-
   logic               op_valid;
   logic               op_phase;
   logic [3:0]         op_jet;
@@ -107,7 +97,7 @@ module jsu_jet_final #(
   logic signed [29:0] op_first;
   logic signed [28:0] op_factor;
   logic signed [34:0] op_cross;
-  logic [29:0]        op_fraction_num;
+  logic [25:0]        op_fraction_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -122,7 +112,40 @@ module jsu_jet_final #(
     op_first <= phase ? sum_y : 30'(sum_x);
     op_factor <= phase ? -29'(sum_x) : 29'($signed({1'b0, sum_energy}));
     op_cross <= phase ? 35'(sum_y) : sum_xy;
-    op_fraction_num <= phase ? 30'(lead_scaled) : em_scaled[33:4];
+    op_fraction_base <= phase ? 26'(sum_lead) : sum_em;
+  end
+
+  // fraction numerators
+  // Scale one cycle after the read, off the path of the sums' read port. The
+  // EM fraction is floor(floor(255 EM / 16) / E), which equals
+  // floor(255 EM / 16E), so both fractions divide by E.
+  logic [19:0] lead_capped;
+  logic [33:0] em_scaled;
+  logic [27:0] lead_scaled;
+
+  assign lead_capped = 22'(op_fraction_base[19:0]) > op_energy ? 20'(op_energy) : op_fraction_base[19:0];
+  assign em_scaled = (34'(op_fraction_base) << 8) - 34'(op_fraction_base);
+  assign lead_scaled = (28'(lead_capped) << 8) - 28'(lead_capped);
+
+  logic        fr_valid;
+  logic        fr_phase;
+  logic [3:0]  fr_jet;
+  logic        fr_keep;
+  logic [21:0] fr_energy;
+  logic        fr_zero;
+  logic [29:0] fr_num;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fr_valid <= 1'b0;
+    else
+      fr_valid <= op_valid;
+    fr_phase <= op_phase;
+    fr_jet <= op_jet;
+    fr_keep <= op_keep;
+    fr_energy <= op_energy;
+    fr_zero <= op_energy == '0;
+    fr_num <= op_phase ? 30'(lead_scaled) : em_scaled[33:4];
   end
 
   // EM fraction (phase 0) and lead fraction (phase 1)
@@ -132,15 +155,15 @@ module jsu_jet_final #(
     .NUM_BITS    (30),
     .DEN_BITS    (22),
     .QUO_BITS    (8),
-    .FIRST_STEPS (3),
-    .STEPS       (3),
+    .FIRST_STEPS (2),
+    .STEPS       (2),
     .TAG_BITS    (7)
   ) u_fraction_divider (
     .clk      (clk),
-    .num      (op_fraction_num),
-    .den      (op_energy),
-    .zero     (op_energy == '0),
-    .tag_in   ({op_valid, op_keep, op_phase, op_jet}),
+    .num      (fr_num),
+    .den      (fr_energy),
+    .zero     (fr_zero),
+    .tag_in   ({fr_valid, fr_keep, fr_phase, fr_jet}),
     .quotient (fraction_value),
     .tag_out  (fraction_tag)
   );
@@ -148,6 +171,29 @@ module jsu_jet_final #(
   assign fraction_write = fraction_tag[6] && fraction_tag[5];
   assign fraction_lead = fraction_tag[4];
   assign fraction_jet = fraction_tag[3:0];
+
+  // tensor products
+  // Phase 0 gives E XX, X^2 and E XY, phase 1 gives E YY, Y^2 and -X Y.
+  logic               pp_valid;
+  logic               pp_phase;
+  logic [3:0]         pp_jet;
+  logic               pp_keep;
+  logic signed [57:0] product_moment;
+  logic signed [57:0] product_first;
+  logic signed [57:0] product_cross;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pp_valid <= 1'b0;
+    else
+      pp_valid <= op_valid;
+    pp_phase <= op_phase;
+    pp_jet <= op_jet;
+    pp_keep <= op_keep;
+    product_moment <= $signed({1'b0, op_energy}) * op_moment;
+    product_first <= op_first * op_first;
+    product_cross <= op_factor * op_cross;
+  end
 
   // tensor terms
   // Phase 0 gives A = E XX - X^2 and E XY, phase 1 gives B = E YY - Y^2 and
@@ -164,12 +210,12 @@ module jsu_jet_final #(
     if (!rst_n)
       pr_valid <= 1'b0;
     else
-      pr_valid <= op_valid;
-    pr_phase <= op_phase;
-    pr_jet <= op_jet;
-    pr_keep <= op_keep;
-    term_diagonal <= $signed({1'b0, op_energy}) * op_moment - op_first * op_first;
-    term_cross <= op_factor * op_cross + (op_phase ? term_cross : 58'sd0);
+      pr_valid <= pp_valid;
+    pr_phase <= pp_phase;
+    pr_jet <= pp_jet;
+    pr_keep <= pp_keep;
+    term_diagonal <= product_moment - product_first;
+    term_cross <= product_cross + (pp_phase ? term_cross : 58'sd0);
     term_held <= term_diagonal;
   end
 
@@ -216,49 +262,65 @@ module jsu_jet_final #(
     nm_c <= 17'(term_cross >>> shift);
   end
 
-  // numerator ab - c^2 and denominator (a + b)^2, both a quarter of the spec's
-  logic [16:0] nm_sum;
-
-  assign nm_sum = 17'(nm_a) + 17'(nm_b);
-
-  logic               sm_valid;
-  logic [3:0]         sm_jet;
-  logic               sm_keep;
-  logic signed [33:0] sm_num;
-  logic [33:0]        sm_den;
+  // products ab and c^2, each a quarter of the spec's, and the sum a + b
+  logic               pd_valid;
+  logic [3:0]         pd_jet;
+  logic               pd_keep;
+  logic signed [33:0] product_ab;
+  logic signed [33:0] product_cc;
+  logic [16:0]        pd_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      sm_valid <= 1'b0;
+      pd_valid <= 1'b0;
     else
-      sm_valid <= nm_valid;
-    sm_jet <= nm_jet;
-    sm_keep <= nm_keep;
-    sm_num <= $signed({1'b0, nm_a}) * $signed({1'b0, nm_b}) - nm_c * nm_c;
-    sm_den <= 34'(nm_sum) * 34'(nm_sum);
+      pd_valid <= nm_valid;
+    pd_jet <= nm_jet;
+    pd_keep <= nm_keep;
+    product_ab <= $signed({1'b0, nm_a}) * $signed({1'b0, nm_b});
+    product_cc <= nm_c * nm_c;
+    pd_sum <= 17'(nm_a) + 17'(nm_b);
   end
 
   // planar flow floor(255 * 4 (ab - c^2) / (a + b)^2)
   // 4 (ab - c^2) never exceeds (a + b)^2, so the quotient fits 8 bits. A
   // numerator of 0 or less, which includes a + b = 0, gives 0.
-  logic [41:0] flow_num;
-  logic        flow_zero;
-  logic [5:0]  flow_tag;
+  logic signed [33:0] flow_difference;
 
-  assign flow_num = (42'(sm_num[31:0]) << 10) - (42'(sm_num[31:0]) << 2);
-  assign flow_zero = sm_num[33] || sm_num == '0;
+  assign flow_difference = product_ab - product_cc;
+
+  logic        sm_valid;
+  logic [3:0]  sm_jet;
+  logic        sm_keep;
+  logic [41:0] flow_num;
+  logic [33:0] flow_den;
+  logic        flow_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sm_valid <= 1'b0;
+    else
+      sm_valid <= pd_valid;
+    sm_jet <= pd_jet;
+    sm_keep <= pd_keep;
+    flow_num <= (42'(flow_difference[31:0]) << 10) - (42'(flow_difference[31:0]) << 2);
+    flow_den <= 34'(pd_sum) * 34'(pd_sum);
+    flow_zero <= flow_difference[33] || flow_difference == '0;
+  end
+
+  logic [5:0] flow_tag;
 
   jsu_divider #(
     .NUM_BITS    (42),
     .DEN_BITS    (34),
     .QUO_BITS    (8),
     .FIRST_STEPS (2),
-    .STEPS       (3),
+    .STEPS       (2),
     .TAG_BITS    (6)
   ) u_flow_divider (
     .clk      (clk),
     .num      (flow_num),
-    .den      (sm_den),
+    .den      (flow_den),
     .zero     (flow_zero),
     .tag_in   ({sm_valid, sm_keep, sm_jet}),
     .quotient (flow_value),

@@ -9,9 +9,20 @@ module jsu_status_counter #(
   output logic [31:0]          count
 );
 
+  // Register the step beside the counter, because it comes from another unit
+  // and the 32-bit increment leaves no time for the wire.
+  logic [STEP_BITS-1:0] step_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step_q <= '0;
+    else
+      step_q <= step;
+  end
+
   logic [32:0] sum;
 
-  assign sum = {1'b0, count} + 33'(step);
+  assign sum = {1'b0, count} + 33'(step_q);
 
   // stop at the maximum
   always_ff @(posedge clk) begin

@@ -150,28 +150,49 @@ module jsu_tower_dist
 
   // Hold the thresholds of the next word's eta group. A first word takes the
   // staged group 0 straight away, because the settings in use change at its edge.
-  logic [29:0] group_thresholds;
-  logic [29:0] thresholds;
+  // Each link has its own copy of the flag and the thresholds. One copy for
+  // all 96 comparators spread them over the spine and missed setup.
+  localparam int LINK_TOWERS = TOWERS / SECTORS;
+
+  logic [SECTORS-1:0] link_first_copy;
+  logic [29:0]        group_next;
+  logic [29:0]        group_thresholds [SECTORS];
+  logic [29:0]        thresholds       [SECTORS];
 
   always_ff @(posedge clk) begin
-    group_thresholds <= admit ? noise_first_next : noise_in_use[30*expected_next[6:4] +: 30];
+    if (!rst_n)
+      link_first_copy <= '0;
+    else
+      link_first_copy <= {SECTORS{tower_first}};
   end
 
-  assign thresholds = link_first ? noise_first_next : group_thresholds;
+  assign group_next = admit ? noise_first_next : noise_in_use[30*expected_next[6:4] +: 30];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SECTORS; k++)
+      group_thresholds[k] <= group_next;
+  end
+
+  always_comb begin
+    for (int k = 0; k < SECTORS; k++)
+      thresholds[k] = link_first_copy[k] ? noise_first_next : group_thresholds[k];
+  end
 
   // noise class
   logic [SECTORS*LINK_BITS-1:0] classified;
 
   for (genvar t = 0; t < TOWERS; t++) begin : gen_class
     logic [ET_BITS-1:0] et;
+    logic [29:0]        limits;
     logic               reach_first;
     logic               reach_second;
     logic               reach_third;
 
     assign et = link_data[TOWER_BITS*t +: ET_BITS];
-    assign reach_first = et >= thresholds[9:0];
-    assign reach_second = et >= thresholds[19:10];
-    assign reach_third = et >= thresholds[29:20];
+    assign limits = thresholds[t / LINK_TOWERS];
+    assign reach_first = et >= limits[9:0];
+    assign reach_second = et >= limits[19:10];
+    assign reach_third = et >= limits[29:20];
     assign classified[TOWER_BITS*t +: TOWER_BITS] = {
       2'(reach_first) + 2'(reach_second) + 2'(reach_third),
       link_data[TOWER_BITS*t +: ET_BITS + EM_BITS]

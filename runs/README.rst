@@ -50,3 +50,13 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - no detailed route
      - 9,354
      - 60,521
+   * - `jsu_top_place_2 <jsu_top_place_2.rst>`_
+     - jsu_top
+     - global route
+     - -46.6
+     - -805
+     - -6.5
+     - 0 (global route)
+     - no detailed route
+     - 10,570
+     - 66,467

@@ -18,6 +18,13 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# setup repair
+# Resize and buffer the paths that miss, because synthesis sizes the jet path's
+# arithmetic to just meet its own estimate, and placement takes 30 to 80 ps
+# from it.
+repair_timing -setup
+global_connect
+
 # legal placement
 detailed_placement
 optimize_mirroring

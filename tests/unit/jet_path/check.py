@@ -9,7 +9,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 import jsu_model as model  # noqa: E402
 
-ADMIT_DELAY = 5
+ADMIT_DELAY = 7
 LATENCY_LIMIT = 44
 LOST_BIT = 59
 

@@ -14,7 +14,7 @@ ROWS = 64
 COLUMNS = 12
 MIN_EVENT_GAP = 32      # close to the next event's first record
 MIN_CLOSE_GAP = 32      # close to close
-ADMIT_DELAY = 5         # close to the edge that keeps or drops the event
+ADMIT_DELAY = 7         # close to the edge that keeps or drops the event
 LATENCY_LIMIT = 44      # close to the last record offered, ready held high
 
 
