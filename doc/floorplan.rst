@@ -69,17 +69,17 @@ For the netlist of the run recorded in ``runs/`` the figures were these:
    * - Quantity
      - Value
    * - Standard cells with scan twins
-     - 2,821 um2 (18,151 cells, 3,826 flops)
+     - 2,940 um2 (19,035 cells, 3,874 flops)
    * - SRAMs, halos and rowless strips
      - 4,902 um2
    * - Core
-     - 99.36 um by 105.30 um, 390 rows
+     - 99.36 um by 108.00 um, 400 rows
    * - Die, with four rows of margin on every side
-     - 101.52 um by 107.46 um, 398 rows
+     - 101.52 um by 110.16 um, 408 rows
    * - Strips beside the table
      - 13.9 um, without rows
    * - Starting utilization, measured over the rows
-     - 51.3% (910 taps and end caps)
+     - 51.0% (945 taps and end caps)
 
 The margin of four rows between core and die keeps the M5 straps clear of the
 pins. The die height is an even number of rows, so the partition can be placed
@@ -94,7 +94,7 @@ table. The region spans the height from 20 um above the bottom of the bank
 columns to the halo of the table, and is wide enough for the engine at 60%
 density. Other cells may also be placed in it. The check requires that the
 centre of the engine's cells lies within 50 um of every register file. In the
-recorded run it lay 40.9 um to 48.5 um from the six banks.
+recorded run it lay 41.0 um to 48.3 um from the six banks.
 
 Pins
 ----
@@ -146,7 +146,9 @@ Checks
 placed DEF. It holds the starting utilization to 52% within 2 points, the SRAM
 orientations, edges and halos, the reach of the fill engine, the pin edge,
 layer and bit order, the even row count, the four chains and their balance,
-the buffer tree of the scan enable, and the routing and supply layers.
+the buffer tree of the scan enable, the routing and supply layers, and the
+share of SLVT cells, which must stay under ``slvt_limit`` (25%) of the placed
+cells without taps.
 
 Top level
 =========

@@ -24,9 +24,9 @@ Blocks
    * - ``jsu_tower_map``
      - Four ``fakeregfile_128x64`` banks of 2x2 blocks.
    * - ``jsu_seed_finder``
-     - A seed bitmap for each event parity and the search for the next seed.
+     - A seed bitmap for each event parity and the registered search for seeds away from the current tower.
    * - ``jsu_fill_engine``
-     - Pops, visited bitmap, head entry, pop and record limits, end status.
+     - Pops, visited bitmap, head entry, choice of the next seed, pop and record limits, end status.
    * - ``jsu_frontier_queue``
      - Queue of entries in two ``fakeregfile_128x64`` macros.
    * - ``jsu_moment_acc``
@@ -45,10 +45,10 @@ acts on a word one cycle after it is at the pins. There are two exceptions.
 ``cluster_ready`` loads the link register (see below). The loader applies the
 abort rule. A word is accepted when it is
 valid and either starts an event or continues an open one. The event's seed
-class and grow class are sampled with its first word. The grow class goes into
-the slot of the event's parity, because the fill of the event may start after
-the next event has begun to load. The seed class is needed only while the
-event loads.
+class and grow class are sampled with its first word into the slot of the
+event's parity, because the fill of the event may start after the next event
+has begun to load. The fill uses both, the seed class to test the neighbours
+of each pop for seeds.
 
 A 2x2 block holds rows 2b and 2b+1 of eta block b and two columns. The loader
 keeps the even ring of a block row and writes the blocks while the odd ring
@@ -86,8 +86,10 @@ Filling
 
 A fill starts when an event is loaded, the fill engine is idle and every
 record of the previous event has left the link. Events fill in the order they
-completed. At the start the visited bitmap is cleared. In the first cycle the
-seed finder returns the first seed, which is popped in the next cycle.
+completed. The visited bitmap is cleared while the engine is idle, and the
+seed finder searches the bitmap of the next event from the cycle after a
+fill's end. The search in the cycle of the start therefore finds the first
+seed, and the engine reads its neighbourhood in the next cycle, as before.
 
 A pop reads the neighbourhood of the current tower from the four banks. In the
 cycle the data arrives the engine tests the eight neighbours: inside the
@@ -121,9 +123,29 @@ returns the old word then.
 When the head is empty the queue is empty too, and the next pop bypasses both.
 It is the lowest neighbour found in this cycle, and the rest of the mask
 becomes the head. When the head is empty and no neighbour is found, the
-cluster is complete, and the next pop is the next seed. The seed finder
-returns the first marked tower that is not visited, the current tower counting
-as visited. No cycle is lost between clusters.
+cluster is complete, and the next pop is the next seed: the first marked tower
+that is not visited, the current tower counting as visited. No cycle is lost
+between clusters.
+
+The next seed is chosen from candidates that were registered in the cycle
+before, so that no search over the 768 towers lies between a register and the
+read address. The candidates are the following.
+
+.. list-table:: Seed candidates
+   :header-rows: 1
+
+   * - Candidate
+     - Source
+   * - Open seeds among the eight neighbours of the tower popped in the cycle before
+     - Seed test of that cycle's read data (class at least the event's seed class) and its visited bits
+   * - First and second open seed outside the 3x3 neighbourhood of that tower
+     - Seed finder, from the seed bitmap, the visited bitmap and the current tower
+
+Only two things change the open seeds from one cycle to the next: the
+neighbours that joined the cluster, which lie in the neighbourhood, and the
+new current tower, which is not yet visited only when it is a seed. The next
+seed is therefore the first candidate in (eta, column) order that is neither.
+That is the second candidate when a seed was popped in the cycle before.
 
 A push into a full queue stops the fill with the truncated flag, as the pop
 limit does. One pop pushes at most one entry, and a queued entry waits only
@@ -244,8 +266,11 @@ partition's pins. The top delivers that word at event cycle 5.
    * - Read of the last pop + 6
      - The cluster's record in the link register.
 
-A fill that reaches the limit therefore raises ``cluster_end`` at event cycle
-519, and the top takes it at 520, as the latency budget has it.
+The seed search is registered, but the first one runs in the cycle of the
+start and every later one in the cycle before its seed is needed, so it adds
+no cycle to these counts. A fill that reaches the limit therefore raises
+``cluster_end`` at event cycle 519, and the top takes it at 520, as the
+latency budget has it.
 
 Critical loop
 -------------
@@ -274,12 +299,15 @@ must close in one cycle.
 The visited bits of the neighbourhood are read from flip-flops through a
 one-hot row select while the macro reads. The eight neighbour addresses are
 made from the current tower in the same time, so only the choice among them
-waits for the data. The seed search and the queue front are also ready before
-the data. A synthesis at 884 ps, 85% of the period, met that clock by the
-synthesizer's estimate of the layout, so the loop keeps 15% of the period for
-placement. The longest path of that synthesis runs from the fill parity
-through the select of the seed bitmaps and the seed search to the read
-address.
+waits for the data. The next seed, chosen from registered candidates, and the
+queue front are also ready before the data. A synthesis at 884 ps, 85% of the
+period, met that clock by the synthesizer's estimate of the layout, so the
+loop keeps 15% of the period for placement.
+
+The search for the two far seed candidates runs from the seed bitmaps, the
+visited bitmap and the current tower to the seed finder's registers, within
+one cycle. After placement it is the longest path of the partition (see
+``runs/jsu_sector_place_2.rst``).
 
 Reset, scan and clock gates
 ---------------------------

@@ -15,6 +15,9 @@ write_def $out/3_global.def
 # design repair, which also buffers the scan enable
 estimate_parasitics -placement
 repair_design
+
+# setup repair on the global placement
+repair_timing -setup
 global_connect
 
 # legal placement

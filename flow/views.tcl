@@ -8,5 +8,19 @@ estimate_parasitics -placement
 write_timing_model -library_name ${block}_$corner $out/${block}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$block.lef
+
+  # Allow the mirror about the x axis, in which the south row of the top is placed. The abstract writer gives no symmetry.
+  set handle [open $out/$block.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set lines [lsearch -all -inline -not -regexp $lines {^\s*SYMMETRY\s}]
+  set size [lsearch -regexp $lines {^\s*SIZE\s}]
+  if {$size < 0} {
+    error "views: $out/$block.lef has no SIZE line"
+  }
+  set handle [open $out/$block.lef w]
+  puts -nonewline $handle [join [linsert $lines [expr {$size + 1}] "  SYMMETRY X ;"] \n]
+  close $handle
+  puts "views: $block.lef allows R0 and MX"
 }
 puts "views: wrote $out/${block}_$corner.lib"

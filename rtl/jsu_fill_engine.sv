@@ -8,6 +8,7 @@ module jsu_fill_engine (
   // event start
   input  logic         start,
   input  logic         start_parity,
+  input  logic [1:0]   start_seed_class,
   input  logic [1:0]   start_grow_class,
   output logic         active,
   output logic         fill_parity,
@@ -18,13 +19,13 @@ module jsu_fill_engine (
   input  logic [255:0] map_read_data,
 
   // seed search
-  output logic [767:0] visited,
-  output logic         current_valid,
-  output logic [63:0]  current_row_hot,
-  output logic [11:0]  current_column_hot,
-  input  logic         seed_found,
-  input  logic [63:0]  seed_row_hot,
-  input  logic [11:0]  seed_column_hot,
+  output logic [767:0]    visited,
+  output logic            current_valid,
+  output logic [63:0]     current_row_hot,
+  output logic [11:0]     current_column_hot,
+  input  logic [2:0]      far_valid,
+  input  logic [1:0][5:0] far_eta,
+  input  logic [2:0][3:0] far_column,
 
   // popped towers
   output logic         pop_valid,
@@ -81,6 +82,15 @@ module jsu_fill_engine (
     end
   endfunction
 
+  // A far seed comes before every open neighbour, given its place by row step.
+  function automatic logic before_all(input logic [2:0] row_before, input logic [7:0] near);
+    before_all = 1'b1;
+    for (int d = 0; d < 8; d++) begin
+      before_all &= row_before[ETA_STEP[d] + 1] | ~near[d];
+    end
+  endfunction
+
+  logic [1:0]  seed_class;
   logic [1:0]  grow_class;
   logic        current_first;
   logic [5:0]  current_eta;
@@ -91,6 +101,10 @@ module jsu_fill_engine (
   logic [5:0]  head_eta;
   logic [3:0]  head_column;
   logic [7:0]  head_mask;
+  logic [5:0]  previous_eta;
+  logic [3:0]  previous_column;
+  logic [7:0]  grown;
+  logic [7:0]  near_open;
 
   logic        queue_push;
   logic        queue_pop;
@@ -98,11 +112,13 @@ module jsu_fill_engine (
   logic [17:0] queue_front;
   logic        queue_full;
 
-  // grow test of the 16 towers read
+  // grow and seed tests of the 16 towers read
   logic [15:0] tower_grows;
+  logic [15:0] tower_seeds;
   always_comb begin
     for (int slot = 0; slot < 16; slot++) begin
       tower_grows[slot] = map_read_data[16*slot + 14 +: 2] >= grow_class;
+      tower_seeds[slot] = map_read_data[16*slot + 14 +: 2] >= seed_class;
     end
   end
 
@@ -123,6 +139,7 @@ module jsu_fill_engine (
   logic [7:0] in_window;
   logic [7:0] near_visited;
   logic [7:0] neighbour_grows;
+  logic [7:0] neighbour_seeds;
   logic [7:0] grow;
   always_comb begin
     for (int d = 0; d < 8; d++) begin
@@ -131,6 +148,7 @@ module jsu_fill_engine (
       eta_low = current_eta[1:0] + 2'(ETA_STEP[d]);
       column_low = current_column[1:0] + 2'(COLUMN_STEP[d]);
       neighbour_grows[d] = tower_grows[tower_slot(eta_low, column_low)];
+      neighbour_seeds[d] = tower_seeds[tower_slot(eta_low, column_low)];
       in_window[d] = ~(ETA_STEP[d] < 0 && current_row_hot[0])
                    & ~(ETA_STEP[d] > 0 && current_row_hot[63])
                    & ~(COLUMN_STEP[d] < 0 && current_column_hot[0])
@@ -212,14 +230,80 @@ module jsu_fill_engine (
       bypass_column_hot |= {12{grow_next[d]}} & column_hot;
       bypass_address |= {28{grow_next[d]}} & map_address(fill_parity, eta, column);
     end
+  end
+
+  // The next seed comes from candidates registered in the last cycle: the
+  // open seeds among the neighbours of the tower popped then, tested on that
+  // cycle's read data, and the first two open seeds outside its 3x3
+  // neighbourhood, from the seed finder. Since then the neighbours that
+  // joined the cluster have been visited, and a seed popped then is the
+  // current tower, so the next seed is the first candidate left, or the
+  // second when the first was popped.
+  logic [1:0]  candidate_valid;
+  logic [5:0]  candidate_eta [2];
+  logic [3:0]  candidate_column [2];
+  logic [2:0]  far_before [2];
+  logic [7:0]  near_left;
+  logic [7:0]  near_rest;
+  logic        far_first;
+  logic        seed_popped;
+  logic        seed_found;
+  logic [1:0]  seed_far;
+  logic [7:0]  seed_near;
+  logic [27:0] seed_address;
+  always_comb begin
+    // Take the second far seed from the first row when it holds two.
+    candidate_valid = {far_valid[2] | far_valid[1], far_valid[0]};
+    candidate_eta[0] = far_eta[0];
+    candidate_column[0] = far_column[0];
+    candidate_eta[1] = far_valid[1] ? far_eta[0] : far_eta[1];
+    candidate_column[1] = far_valid[1] ? far_column[1] : far_column[2];
+
+    // Find whether far seed k comes before the neighbours in row previous_eta + step - 1.
+    for (int k = 0; k < 2; k++) begin
+      for (int step = 0; step < 3; step++) begin
+        logic [5:0] eta;
+        eta = previous_eta + 6'(step - 1);
+        far_before[k][step] = candidate_eta[k] < eta || (candidate_eta[k] == eta && candidate_column[k] < previous_column);
+      end
+    end
+
+    near_left = near_open & ~grown;
+    near_rest = near_left & ~lowest_bit(near_left);
+    far_first = candidate_valid[0] & before_all(far_before[0], near_left);
+    seed_popped = current_valid & current_first;
+    seed_far = '0;
+    if (!seed_popped) begin
+      seed_far[0] = far_first;
+      seed_near = lowest_bit(near_left);
+      seed_found = candidate_valid[0] | near_left != '0;
+    end else if (far_first) begin
+      seed_far[1] = candidate_valid[1] & before_all(far_before[1], near_left);
+      seed_near = lowest_bit(near_left);
+      seed_found = candidate_valid[1] | near_left != '0;
+    end else begin
+      seed_far[0] = candidate_valid[0] & before_all(far_before[0], near_rest);
+      seed_near = lowest_bit(near_rest);
+      seed_found = candidate_valid[0] | near_rest != '0;
+    end
+    seed_near &= ~{8{seed_far != '0}};
 
     seed_eta = '0;
     seed_column = '0;
-    for (int row = 0; row < 64; row++) begin
-      seed_eta |= {6{seed_row_hot[row]}} & 6'(row);
+    seed_address = '0;
+    for (int k = 0; k < 2; k++) begin
+      seed_eta |= {6{seed_far[k]}} & candidate_eta[k];
+      seed_column |= {4{seed_far[k]}} & candidate_column[k];
+      seed_address |= {28{seed_far[k]}} & map_address(fill_parity, candidate_eta[k], candidate_column[k]);
     end
-    for (int column = 0; column < 12; column++) begin
-      seed_column |= {4{seed_column_hot[column]}} & 4'(column);
+    for (int d = 0; d < 8; d++) begin
+      logic [5:0] eta;
+      logic [3:0] column;
+      eta = previous_eta + 6'(ETA_STEP[d]);
+      column = previous_column + 4'(COLUMN_STEP[d]);
+      seed_eta |= {6{seed_near[d]}} & eta;
+      seed_column |= {4{seed_near[d]}} & column;
+      seed_address |= {28{seed_near[d]}} & map_address(fill_parity, eta, column);
     end
   end
 
@@ -249,7 +333,7 @@ module jsu_fill_engine (
   assign map_read_enable = active;
   assign map_read_address = head_any ? map_address(fill_parity, head_pick_eta, head_pick_column)
                           : grow_any ? bypass_address
-                          : map_address(fill_parity, seed_eta, seed_column);
+                          : seed_address;
 
   // state of the fill
   always_ff @(posedge clk) begin
@@ -283,6 +367,7 @@ module jsu_fill_engine (
   always_ff @(posedge clk) begin
     if (start) begin
       fill_parity <= start_parity;
+      seed_class <= start_seed_class;
       grow_class <= start_grow_class;
       pops <= '0;
       records <= '0;
@@ -308,8 +393,12 @@ module jsu_fill_engine (
       end else begin
         current_eta <= seed_eta;
         current_column <= seed_column;
-        current_row_hot <= seed_row_hot;
-        current_column_hot <= seed_column_hot;
+        for (int row = 0; row < 64; row++) begin
+          current_row_hot[row] <= seed_eta == 6'(row);
+        end
+        for (int column = 0; column < 12; column++) begin
+          current_column_hot[column] <= seed_column == 4'(column);
+        end
       end
       if (head_any && head_last && queue_front_valid) begin
         {head_eta, head_column} <= queue_front[17:8];
@@ -317,6 +406,14 @@ module jsu_fill_engine (
         {head_eta, head_column} <= {current_eta, current_column};
       end
     end
+  end
+
+  // candidates of the next seed around the current tower
+  always_ff @(posedge clk) begin
+    previous_eta <= current_eta;
+    previous_column <= current_column;
+    grown <= grow;
+    near_open <= {8{current_valid}} & in_window & neighbour_seeds & ~near_visited;
   end
 
   // status at the end of the fill
@@ -357,11 +454,14 @@ module jsu_fill_engine (
     end
   end
 
+  // Clear the bitmap while idle, so that the seed search in the cycle of a
+  // start sees it empty. A start waits for the records of the last event to
+  // drain, which is never before the second idle cycle.
   always_ff @(posedge clk) begin
-    if (start) begin
-      visited <= '0;
-    end else if (active) begin
+    if (active) begin
       visited <= visited | visited_set;
+    end else begin
+      visited <= '0;
     end
   end
 

@@ -25,13 +25,13 @@ module jsu_loader (
   // completed events
   output logic         loaded,
   output logic         loaded_parity,
+  output logic [3:0]   seed_classes,
   output logic [3:0]   grow_classes
 );
 
   logic         open;
   logic [6:0]   count;
   logic         parity;
-  logic [1:0]   event_seed_class;
   logic [191:0] even_ring;
   logic [63:0]  previous;
   logic         tail;
@@ -70,7 +70,7 @@ module jsu_loader (
       end
     end
     if (accept && word_first) begin
-      event_seed_class <= seed_class;
+      seed_classes[2*parity +: 2] <= seed_class;
       grow_classes[2*parity +: 2] <= grow_class;
     end
     tail_last <= index == 7'd127;
@@ -112,7 +112,7 @@ module jsu_loader (
   always_comb begin
     mark_shift = accept;
     mark_parity = parity;
-    mark_seed_class = word_first ? seed_class : event_seed_class;
+    mark_seed_class = word_first ? seed_class : seed_classes[2*parity +: 2];
     for (int tower = 0; tower < 6; tower++) begin
       mark_classes[2*tower +: 2] = word[16*tower + 14 +: 2];
     end

@@ -48,6 +48,7 @@ module jsu_sector (
   logic [1:0]   mark_seed_class;
   logic         loaded;
   logic         loaded_parity;
+  logic [3:0]   seed_classes;
   logic [3:0]   grow_classes;
 
   jsu_loader u_loader (
@@ -67,6 +68,7 @@ module jsu_sector (
     .mark_seed_class   (mark_seed_class),
     .loaded            (loaded),
     .loaded_parity     (loaded_parity),
+    .seed_classes      (seed_classes),
     .grow_classes      (grow_classes)
   );
 
@@ -77,6 +79,7 @@ module jsu_sector (
   logic       drained;
   logic [1:0] pending;
   logic       next_parity;
+  logic       search_parity;
   logic       start;
 
   assign start = ~fill_active & drained
@@ -100,6 +103,17 @@ module jsu_sector (
     end
   end
 
+  // The seed search looks at the event in fill, and from the cycle after its
+  // end at the next one, so that the first seed is found in the cycle of the
+  // start.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      search_parity <= 1'b0;
+    end else if (cluster_end) begin
+      search_parity <= ~search_parity;
+    end
+  end
+
   // tower map
   logic         map_read_enable;
   logic [27:0]  map_read_address;
@@ -117,13 +131,13 @@ module jsu_sector (
   );
 
   // seeds
-  logic [767:0] visited;
-  logic         current_valid;
-  logic [63:0]  current_row_hot;
-  logic [11:0]  current_column_hot;
-  logic         seed_found;
-  logic [63:0]  seed_row_hot;
-  logic [11:0]  seed_column_hot;
+  logic [767:0]    visited;
+  logic            current_valid;
+  logic [63:0]     current_row_hot;
+  logic [11:0]     current_column_hot;
+  logic [2:0]      far_valid;
+  logic [1:0][5:0] far_eta;
+  logic [2:0][3:0] far_column;
 
   jsu_seed_finder u_seed_finder (
     .clk                (clk),
@@ -132,14 +146,14 @@ module jsu_sector (
     .load_parity        (mark_parity),
     .load_classes       (mark_classes),
     .load_seed_class    (mark_seed_class),
-    .fill_parity        (fill_parity),
+    .search_parity      (search_parity),
     .visited            (visited),
     .current_valid      (current_valid),
     .current_row_hot    (current_row_hot),
     .current_column_hot (current_column_hot),
-    .found              (seed_found),
-    .row_hot            (seed_row_hot),
-    .column_hot         (seed_column_hot)
+    .far_valid          (far_valid),
+    .far_eta            (far_eta),
+    .far_column         (far_column)
   );
 
   // fill
@@ -156,6 +170,7 @@ module jsu_sector (
     .scan_en            (scan_en),
     .start              (start),
     .start_parity       (next_parity),
+    .start_seed_class   (seed_classes[2*next_parity +: 2]),
     .start_grow_class   (grow_classes[2*next_parity +: 2]),
     .active             (fill_active),
     .fill_parity        (fill_parity),
@@ -166,9 +181,9 @@ module jsu_sector (
     .current_valid      (current_valid),
     .current_row_hot    (current_row_hot),
     .current_column_hot (current_column_hot),
-    .seed_found         (seed_found),
-    .seed_row_hot       (seed_row_hot),
-    .seed_column_hot    (seed_column_hot),
+    .far_valid          (far_valid),
+    .far_eta            (far_eta),
+    .far_column         (far_column),
     .pop_valid          (pop_valid),
     .pop_first          (pop_first),
     .pop_last           (pop_last),

@@ -30,6 +30,16 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - not routed
      - 3,054
      - 20,723
+   * - `jsu_sector_place_2 <jsu_sector_place_2.rst>`_
+     - jsu_sector
+     - detailed placement
+     - +26.8
+     - 0
+     - -8.0
+     - 0.0981
+     - not routed
+     - 3,216
+     - 22,293
    * - `jsu_top_synth_1 <jsu_top_synth_1.rst>`_
      - jsu_top
      - synthesis

@@ -276,6 +276,16 @@ def check_layers(report, design, settings):
     report.item(not pins_above, "no pin above M6 (%d found)" % len(pins_above))
 
 
+def check_thresholds(report, design, settings):
+    limit = float(settings["slvt_limit"])
+    cells = [master for master, _ in design["components"].values()
+             if not master.startswith(("fake", "TAPCELL"))]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = slvt / len(cells) if cells else 0.0
+    report.item(share < limit, "SLVT share %.1f%% (%d of %d cells, taps left out), under %.0f%%"
+                % (100 * share, slvt, len(cells), 100 * limit))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
@@ -290,7 +300,7 @@ def main():
         sys.exit("check_floorplan: no platform folder (PLATFORM_DIR)")
     settings = read_settings(args.settings)
     for key in ("target_utilization", "row_height", "macro_halo", "pin_layer", "engine_patterns",
-                "engine_reach", "scan_chains", "scan_enable", "signal_layers"):
+                "engine_reach", "scan_chains", "scan_enable", "signal_layers", "slvt_limit"):
         if key not in settings:
             sys.exit("check_floorplan: %s sets no %s" % (args.settings, key))
     lef_folder = os.path.join(args.platform, "lef")
@@ -310,6 +320,7 @@ def main():
     check_pins(report, placed, settings)
     check_scan(report, placed, settings)
     check_layers(report, placed, settings)
+    check_thresholds(report, placed, settings)
     print("check_floorplan: %d failed" % report.failures)
     return 1 if report.failures else 0
 

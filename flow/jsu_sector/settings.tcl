@@ -37,3 +37,6 @@ set scan_last_exclude {}
 
 # placement
 set place_density 0.62
+
+# Setup repair may swap cells to SLVT, which leaks the most, so its share of the cells is held under a quarter.
+set slvt_limit 0.25
