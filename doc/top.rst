@@ -54,7 +54,7 @@ Units
      - Reset synchronizers for ``rst_n`` on ``clk``, ``axi_rst_n`` on
        ``axi_clk`` and ``axi_rst_n`` on ``clk``.
 
-``N_JETS`` (6 to 12, default 10) sets the number of axes that the jet seeds
+``N_JETS`` (6 to 12, default 6) sets the number of axes that the jet seeds
 keep and that the collector passes to the jet path.
 
 Cycle budget

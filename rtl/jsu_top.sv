@@ -3,7 +3,7 @@
 module jsu_top
   import jsu_pkg::*;
 #(
-  parameter int N_JETS = 10
+  parameter int N_JETS = 6
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -339,7 +339,7 @@ def compare(committed, fresh):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--n-jets", type=int, default=10, help="jet records an event (default 10, the design's N_JETS)")
+    parser.add_argument("--n-jets", type=int, default=6, help="jet records an event (default 6, the design's N_JETS)")
     parser.add_argument("--check", action="store_true", help="fail if the committed cases are stale")
     parser.add_argument("--out", type=Path, default=CASES_DIR, help="cases folder")
     args = parser.parse_args()
