@@ -79,6 +79,7 @@ signoff:
 	$(SIGNOFF) run signoff/jsu_top.toml
 
 include flow/jsu_top/top.mk
+include flow/route.mk
 
 # model and testbench
 model-test:

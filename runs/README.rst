@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. Slacks are at the slow corner
 (SS) in functional mode, with scan flops, clock gates, 5% OCV (10% on the
-SRAMs), 30 ps of setup and 8 ps of hold uncertainty, and ideal clocks, because
-no clock tree is built yet. Hold before the tree is an estimate only. The
+SRAMs), 30 ps of setup and 8 ps of hold uncertainty. Clocks are ideal up to
+placement and propagated after the clock tree. Hold before the tree is an
+estimate only. The
 SRAM timing is an estimate, because their Liberty is a typical view.
 
 .. list-table::
@@ -40,6 +41,16 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - not routed
      - 3,216
      - 22,293
+   * - `jsu_sector_route_1 <jsu_sector_route_1.rst>`_
+     - jsu_sector
+     - global route (detailed route stopped at the SRAM pins)
+     - +7.3
+     - 0
+     - +10.1 (FF, propagated clock)
+     - 0 (global route)
+     - not routed
+     - 3,517
+     - 25,101
    * - `jsu_top_synth_1 <jsu_top_synth_1.rst>`_
      - jsu_top
      - synthesis

@@ -1,0 +1,20 @@
+# jsu_sector settings after placement
+
+# corners
+set corners {SS FF}
+set setup_corner SS
+
+# clock tree
+set clock_wire_layer M5
+set clock_max_skew 30
+set macro_clock_pins {clk wclk rclk}
+
+# timing repair
+set setup_margin 5
+# Pad hold by 10 ps, because flat timing at the top reads hold inside the partition 4 to 6 ps worse than here.
+set hold_margin 10
+set slvt_limit 0.25
+
+# routing and fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set top_routing_layer M6
