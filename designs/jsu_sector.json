@@ -69,6 +69,9 @@
       "+test=axi_reset",
       "+test=malformed",
       "+test=passthrough"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
