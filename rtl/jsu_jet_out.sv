@@ -133,11 +133,17 @@ module jsu_jet_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load)
       record <= {axis_valid[next_jet], next_jet, axis_eta[next_jet], axis_phi[next_jet],
                  flow[next_jet], lead[next_jet], em[next_jet], energy[next_jet]};
+  end
+
+  // Reset the last flag, so that no control output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      jet_last <= 1'b0;
+    else if (load)
       jet_last <= next_jet == 4'(N_JETS - 1);
-    end
   end
 
   assign jet_data = {3'b000, flags, record};
