@@ -225,7 +225,20 @@ def case_burst(rng):
         # 340 owned towers each, touching the next sector's
         block(grid, range(16, 58), range(8 * k, 8 * k + 8), 40)
         block(grid, [58], range(8 * k, 8 * k + 4), 40)
-    return [(grid, make_config())]
+    events = [(grid, make_config())]
+
+    # A grow-only block with one seed fills first, so that 30 single towers
+    # per sector close late and pile up at the collector before cycle 536.
+    # Its columns lie outside the neighbours' halos, which see no seed of it.
+    grid = empty_grid()
+    for k in range(8):
+        block(grid, range(0, 46), range(8 * k + 1, 8 * k + 7), 5)
+        put(grid, 0, 8 * k + 3, 40)
+        slots = [(eta, 8 * k + 2 * column) for eta in range(48, 64, 2) for column in range(4)]
+        for eta, phi in slots[:30]:
+            put(grid, eta, phi, rng.randint(8, 300), rng.randint(0, 15))
+    events.append((grid, make_config()))
+    return events
 
 
 def case_full(rng):
