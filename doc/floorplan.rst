@@ -30,18 +30,37 @@ SRAMs
    * - Cluster table, ``fakeram7_64x256``
      - ``u_cluster_table.*``
      - Middle of the north edge
-     - R90
+     - MY, pins facing east
 
 A register file is 8.36 um wide and 33.6 um high with all its pins on one long
 edge, so each column of three is 100.8 um high, and the orientations turn every
-pin edge towards the middle of the core. The cluster table is turned by R90,
-which puts its pin edge to the south, facing the pin edge of the partition.
-Every SRAM is flush with the core edges that it touches, so no row narrower
-than 14 um is left beside it, and each keeps a halo of 2 um free of rows on its
-inner sides. The register files are abutted within a column.
+pin edge towards the middle of the core. The cluster table (33.25 um wide and
+46.8 um high) stands upright, and MY turns its pin edge to the east, towards
+the moment accumulator, the link logic and the ``cluster_*`` pins on the east
+half of the south edge. Every SRAM is flush with the core edges that it
+touches, so no row narrower than 14 um is left beside it, and each keeps a halo
+of 2 um free of rows on its inner sides. The register files are abutted within
+a column.
 
-Because the cluster table turns its M4 supply bars parallel to the M5 straps,
-it is joined to the grid from M6. The register files are joined from M5.
+The table must not be turned by R90 so that its pins face the south edge. Its
+LEF covers the whole macro with an M4 obstruction, and its pins are short M4
+stubs on one edge, so a pin can only be entered along M4 from outside that
+edge. Turned by R90 the pins lie on the south edge while M4 runs east and west,
+and the router finds no access to any of them. Upright, M4 enters every pin
+straight from the east.
+
+All SRAM pins are M4 rectangles one track (24 nm) high, and the router reaches
+none that lies between two M4 tracks (0.048 um pitch, 0.012 um offset). The
+lowest pin of both SRAMs is centred 0.060 um above the macro's origin, so an
+SRAM placed upright or mirrored by MY has its pins on the tracks when its
+origin lies on a multiple of 0.048 um. Both heights are multiples of 0.048 um,
+so the row count is chosen to put the north edge of the core on that grid
+(see below). The floorplan fails if any SRAM pin lies off the tracks, and the
+detailed route runs the router's pin access on every instance before it
+starts.
+
+All SRAMs stand upright, so their M4 supply bars cross the M5 straps, and they
+are joined to the grid from M5.
 
 Core size
 ---------
@@ -60,6 +79,9 @@ the strips that get no rows. The script proceeds as follows:
    sized for 52% in an even number of 0.27 um rows, is at least as high as a
    bank column and its halo. A strip between the table and a column that is
    narrower than 14 um gets no rows and counts with the halos.
+4. It moves the row count by the fewest even steps that put the SRAM pins on
+   the M4 tracks. With a margin of four rows below the core this means a row
+   count of 4 modulo 8, at most four rows from the count for 52%.
 
 For the netlist of the run recorded in ``runs/`` the figures were these:
 
@@ -70,16 +92,16 @@ For the netlist of the run recorded in ``runs/`` the figures were these:
      - Value
    * - Standard cells with scan twins
      - 2,940 um2 (19,035 cells, 3,874 flops)
-   * - SRAMs, halos and rowless strips
-     - 4,902 um2
+   * - SRAMs and halos
+     - 3,948 um2
    * - Core
-     - 99.36 um by 108.00 um, 400 rows
+     - 93.96 um by 104.76 um, 388 rows
    * - Die, with four rows of margin on every side
-     - 101.52 um by 110.16 um, 408 rows
+     - 96.12 um by 106.92 um, 396 rows
    * - Strips beside the table
-     - 13.9 um, without rows
+     - 18.0 um, with rows
    * - Starting utilization, measured over the rows
-     - 51.0% (945 taps and end caps)
+     - 50.6%
 
 The margin of four rows between core and die keeps the M5 straps clear of the
 pins. The die height is an even number of rows, so the partition can be placed
@@ -89,12 +111,21 @@ Fill engine
 -----------
 
 The cells of ``u_fill_engine`` and ``u_seed_finder``, which hold the visited
-bitmap and the seed bitmaps, are kept in an inclusive region under the cluster
-table. The region spans the height from 20 um above the bottom of the bank
-columns to the halo of the table, and is wide enough for the engine at 60%
-density. Other cells may also be placed in it. The check requires that the
-centre of the engine's cells lies within 50 um of every register file. In the
-recorded run it lay 41.0 um to 48.3 um from the six banks.
+bitmap and the seed bitmaps, are placed without a region. The placer closes a
+region to every cell outside its group, and flat synthesis names only the
+registers after their module. A region of the engine's registers therefore
+shuts out the logic that feeds them and the clock tree's leaves, and that
+logic piles up along the region's edges. Earlier floorplans with a region
+overflowed the global route in bands along those edges, while the same
+floorplan without it routes with no overflow. The engine and its own logic
+(about 11,000 cells and 79% of the cell area) are too large for a region that
+leaves the rest of the partition room.
+
+The check requires that the centre of the engine's cells lies within 50 um of
+every register file. Without a region the bitmaps take the free rows west of
+the table, because the table's logic fills those to its east, and the centre
+lies 6.7 um too far from the east queue bank (see
+``runs/jsu_sector_route_2.rst``).
 
 Pins
 ----
@@ -144,7 +175,8 @@ Checks
 
 ``make check`` runs ``scripts/check_floorplan.py`` on the floorplan and the
 placed DEF. It holds the starting utilization to 52% within 2 points, the SRAM
-orientations, edges and halos, the reach of the fill engine, the pin edge,
+orientations (the table R0 or MY, so that its pins face west or east), edges
+and halos, the reach of the fill engine, the pin edge,
 layer and bit order, the even row count, the four chains and their balance,
 the buffer tree of the scan enable, the routing and supply layers, and the
 share of SLVT cells, which must stay under ``slvt_limit`` (25%) of the placed
@@ -201,7 +233,7 @@ where they are most. These are the links of the four east partitions (1,092
 nets in the synthesized netlist), the jet path's inputs (235 bits) and the
 register bus between the AXI slave and the register files (136 bits), 1,463
 in all. At 26 tracks per um they need 56.3 um. The top's cells, with every
-flop taken as its scan twin, need 38.4 um at 50% utilization. The spine is
+flop taken as its scan twin, need 41.9 um at 50% utilization. The spine is
 given at least 60 um, to leave room for the wiring of its own logic, and
 rounded up to an even number of rows.
 
@@ -210,21 +242,21 @@ rounded up to an even number of rows.
 
    * - Quantity
      - Value
-   * - Partition
-     - 101.52 um by 107.46 um
+   * - Partition, routed abstract
+     - 96.12 um by 106.92 um
    * - Column pitch and channel
-     - 113.40 um, 11.88 um
+     - 108.00 um, 11.88 um
    * - Spine
      - 60.48 um, 224 rows
    * - Core
-     - 441.72 um by 275.40 um
+     - 420.12 um by 274.32 um
    * - Die, with four rows of margin on every side
-     - 443.88 um by 277.56 um
+     - 422.28 um by 276.48 um
    * - Top cells with scan twins, at the floorplan
-     - 8,479 um2
+     - 8,798 um2
 
-The die comes out at 1.6 to 1 rather than 2 to 1, because the partition is
-taller than it is wide. Two rows and the spine fix the height, and four
+The die comes out at about 1.5 to 1 rather than 2 to 1, because the partition
+is taller than it is wide. Two rows and the spine fix the height, and four
 columns with channels of at most 12 um fix the width.
 
 Regions

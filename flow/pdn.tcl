@@ -16,12 +16,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# upright SRAMs: their M4 supply bars cross the M5 straps
-define_pdn_grid -name macros_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macros_upright -layers {M4 M5}
-
-# Join turned SRAMs from M6, because their M4 bars then run beside the M5 straps.
-define_pdn_grid -name macros_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macros_turned -layers {M4 M6}
+# SRAMs, whose M4 supply bars cross the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

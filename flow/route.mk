@@ -4,7 +4,7 @@ LATE_FLOW = flow/setup_corners.tcl flow/libraries.tcl flow/$$*/settings.tcl flow
 LATE_ENV = BLOCK=$* OUT_DIR=$(@D) SDC_FILE=constraints/$*.func.sdc SDC_SCAN_FREE=1
 GDS_ALLOW_EMPTY = fake.*
 
-.PHONY: cts groute route final slack
+.PHONY: cts groute route final views-routed slack
 cts: $(BUILD)/$(PARTITION)/4_cts.odb
 groute: $(BUILD)/$(PARTITION)/5_1_groute.odb
 route: $(BUILD)/$(PARTITION)/5_2_route.odb
@@ -36,7 +36,7 @@ $(BUILD)/%/5_1_groute.odb: $(BUILD)/%/4_cts.odb flow/route.tcl $(LATE_FLOW)
 
 # Detailed routing is the one large run, so it takes 8 threads.
 $(BUILD)/%/5_2_route.odb: LAYOUT_THREADS = 8
-$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_groute.odb flow/route.tcl $(LATE_FLOW)
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_groute.odb flow/route.tcl tools/route_repair.tcl $(LATE_FLOW)
 	@echo "route: $*"
 	$(LATE_ENV) ROUTE_STEP=detailed FROM_DB=$< $(LAYOUT) flow/route.tcl > $(@D)/5_2_route.log 2>&1 \
 	  || (tail -20 $(@D)/5_2_route.log | cut -c1-400; exit 1)
@@ -58,6 +58,15 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb scripts/merge_gds.py
 	  -rd def_file=$(@D)/6_final.def -rd top=$* -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
 	  > $(@D)/6_final.gds.log 2>&1 || (tail -20 $(@D)/6_final.gds.log; rm -f $@; exit 1)
 	@grep -E "^merge:" $(@D)/6_final.gds.log | tail -3
+
+# Liberty views and abstract of the routed partition for the top, a session a corner, from constraints without drivers
+views-routed: $(BUILD)/$(PARTITION)/6_final.odb flow/views.tcl
+	@mkdir -p $(BUILD)/$(PARTITION)/views
+	@$(foreach corner,$(VIEW_CORNERS),BLOCK=$(PARTITION) FROM_DB=$< SPEF=$(BUILD)/$(PARTITION)/6_final.spef \
+	  OUT_DIR=$(BUILD)/$(PARTITION)/views CORNER=$(corner) SDC_FILE=constraints/$(PARTITION).func.sdc SDC_SCAN_FREE=1 \
+	  SDC_NO_DRIVERS=1 $(LAYOUT) flow/views.tcl > $(BUILD)/$(PARTITION)/views/$(corner).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(PARTITION)/views/$(corner).log; exit 1); \
+	  grep "^views:" $(BUILD)/$(PARTITION)/views/$(corner).log;)
 
 # setup, hold and electrical rules of the final layout, in a folder of their own
 slack: $(BUILD)/$(PARTITION)/6_final.gds

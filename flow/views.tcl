@@ -1,10 +1,19 @@
 # Timing view and abstract of one corner
 
+# Read the constraints with the tree built when the view comes from the routed layout, so that the port budgets follow it.
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 source flow/setup.tcl
 set out $::env(OUT_DIR)
 file mkdir $out
 
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${block}_$corner $out/${block}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$block.lef

@@ -51,6 +51,16 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - not routed
      - 3,517
      - 25,101
+   * - `jsu_sector_route_2 <jsu_sector_route_2.rst>`_
+     - jsu_sector
+     - final layout and GDS
+     - +49.9 (sign-off)
+     - 0
+     - +14.7 (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 3,344
+     - 23,825
    * - `jsu_top_synth_1 <jsu_top_synth_1.rst>`_
      - jsu_top
      - synthesis

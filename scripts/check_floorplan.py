@@ -153,7 +153,9 @@ def check_macros(report, design, sizes, settings):
             report.item(orient == wanted, "%s in %s, %s column wants %s" % (name, orient, "west" if west else "east", wanted))
             report.item(flush, "%s flush with the %s core edge" % (name, "west" if west else "east"))
         else:
-            report.item(orient == "R90", "%s in %s, pins facing south wants R90" % (name, orient))
+            # The pins lie on the west edge unturned, so MY faces them east.
+            facing = {"R0": "west", "MY": "east"}.get(orient)
+            report.item(facing is not None, "%s in %s, pins facing %s, east or west wanted" % (name, orient, facing or "south or north"))
             report.item(north and abs(middle - centre) < 0.5, "%s flush with the north edge at its middle" % name)
         report.item(component[1][3] in ("FIXED", "FIRM"), "%s is fixed" % name)
 

@@ -21,14 +21,38 @@ foreach inst [$chip getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# SRAM sizes, the table turned by R90
+# SRAM sizes, the table upright
 set bank_master [$db findMaster fakeregfile_128x64]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set table_master [$db findMaster fakeram7_64x256]
-set table_width [microns [$table_master getHeight]]
-set table_height [microns [$table_master getWidth]]
+set table_width [microns [$table_master getWidth]]
+set table_height [microns [$table_master getHeight]]
 set column_height [expr {3 * $bank_height}]
+
+# Return the centre height of the lowest M4 signal pin of a macro, from its origin.
+proc m4_pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  microns [tcl::mathfunc::min {*}$centres]
+}
+
+# Tell whether the M4 pins of a macro with its origin at this height lie on the M4 tracks.
+# The pins are 24 nm high, one track wide, so the router reaches none that lies between two tracks.
+set m4_offset 0.012
+set m4_pitch 0.048
+proc pins_on_track {master y} {
+  set miss [expr {fmod($y + [m4_pin_centre $master] - $::m4_offset, $::m4_pitch)}]
+  expr {abs($miss) < 0.001 || abs($miss - $::m4_pitch) < 0.001}
+}
 
 # Cap the width so that the middle of the core lies within reach of every bank.
 set site_width 0.054
@@ -37,8 +61,10 @@ set widest [snap [expr {2 * ($bank_width + $reach) - 4.0}] $site_width]
 
 # Size the core for the target utilization with taps, in an even number of rows, from the widest core down.
 # A strip under 14 um between the table and a column gets no rows, because it would get no tap, and counts with the halos.
+# The row count is then moved by the fewest rows that put the SRAMs, flush with the north edge, on the M4 tracks.
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
+set margin [expr {4 * $row_height}]
 set core_width $widest
 while 1 {
   set strip [expr {($core_width - $table_width) / 2 - $bank_width - 2 * $macro_halo}]
@@ -50,7 +76,19 @@ while 1 {
   set taps 0
   for {set round 0} {$round < 3} {incr round} {
     set core_area [expr {($cell_area + $taps * $tap_area) / $target_utilization + $keepout}]
-    set rows [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
+    set exact_rows [expr {$core_area / $core_width / $row_height}]
+    set rows ""
+    foreach step {0 2 -2 4} {
+      set candidate [expr {2 * int(round($exact_rows / 2)) + $step}]
+      set top [expr {$margin + $candidate * $row_height}]
+      if {[pins_on_track $bank_master [expr {$top - $bank_height}]] && [pins_on_track $table_master [expr {$top - $table_height}]]} {
+        set rows $candidate
+        break
+      }
+    }
+    if {$rows eq ""} {
+      error "floorplan: no row count near $exact_rows puts the SRAM pins on the M4 tracks"
+    }
     set core_height [expr {$rows * $row_height}]
     set taps [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
   }
@@ -65,7 +103,6 @@ if {$core_height < $column_height + $macro_halo} {
 }
 
 # Leave a margin of four rows between core and die, so that the straps end short of the pins.
-set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -98,37 +135,47 @@ foreach bank $banks slot {0 1 2 3 4 5} {
   }
 }
 
-# Put the cluster table at the middle of the north edge, turned so that its pins face the south pin edge.
+# Stand the cluster table at the middle of the north edge, mirrored so that its pin edge faces east.
+# Turned by R90 its M4 pins would face south, where the M4 obstruction over the whole macro leaves them no access.
 set table [lindex [lmap inst [$chip getInsts] { if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { set inst } else continue }] 0]
 set table_x [snap [expr {$margin + ($core_width - $table_width) / 2}] $site_width]
-place_macro -macro_name [$table getName] -location [list $table_x [expr {$core_top - $table_height}]] -orientation R90 -exact
+place_macro -macro_name [$table getName] -location [list $table_x [expr {$core_top - $table_height}]] -orientation MY -exact
 foreach macro [concat $banks [list $table]] {
   $macro setPlacementStatus FIRM
 }
 
-# Hold the fill engine and the seed bitmap in a region under the table, within reach of every bank.
-set engine_cells {}
-set engine_area 0.0
-foreach inst [$chip getInsts] {
-  if {[matches_any [$inst getName] $engine_patterns]} {
-    lappend engine_cells $inst
-    set master [$inst getMaster]
-    set engine_area [expr {$engine_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# Check that every M4 pin of the SRAMs lies on an M4 track.
+set m4_grid [$chip findTrackGrid [[$db getTech] findLayer M4]]
+set m4_tracks [lsort -integer [$m4_grid getGridY]]
+set off_track 0
+foreach macro [concat $banks [list $table]] {
+  set master [$macro getMaster]
+  set origin [lindex [$macro getLocation] 1]
+  set flipped [expr {[$macro getOrient] in {MX R180}}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$flipped} {
+          set centre [expr {[$master getHeight] - $centre}]
+        }
+        if {[lsearch -sorted -integer $m4_tracks [expr {$origin + $centre}]] < 0} {
+          incr off_track
+        }
+      }
+    }
   }
 }
-set region_top [expr {$core_top - $table_height - 2 * $macro_halo}]
-set region_bottom [expr {$core_top - $column_height + $engine_margin}]
-set region_half [expr {$engine_area / $engine_density / ($region_top - $region_bottom) / 2}]
-set middle [expr {$margin + $core_width / 2}]
-set region [odb::dbRegion_create $chip engine]
-odb::dbBox_create $region [expr {round(($middle - $region_half) * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-  [expr {round(($middle + $region_half) * $dbu)}] [expr {round($region_top * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region engine]
-foreach inst $engine_cells {
-  $group addInst $inst
+if {$off_track} {
+  error "floorplan: $off_track SRAM pins lie between the M4 tracks"
 }
-puts [format "floorplan: %d engine cells of %.0f um2 in a region %.1f um wide" [llength $engine_cells] $engine_area [expr {2 * $region_half}]]
+puts "floorplan: every SRAM pin on an M4 track"
+
+# The fill engine and the seed bitmaps are placed without a region, because the placer closes a region to every cell
+# outside its group, clock buffers and the engine's unnamed logic included, and cells then pile up along its edges.
+# check_floorplan.py holds the engine's centre within reach of every bank.
 
 # taps and end caps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

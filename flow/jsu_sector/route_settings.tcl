@@ -16,5 +16,6 @@ set hold_margin 10
 set slvt_limit 0.25
 
 # routing and fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill with each threshold's own fillers, because the filler placer matches the implant of the cells beside a gap.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set top_routing_layer M6

@@ -17,8 +17,6 @@ set pin_pitch 0.192
 # The fill engine, its visited bitmap and the seed bitmap sit between the register-file columns.
 set engine_patterns {u_fill_engine.* u_seed_finder.*}
 set engine_reach 50.0
-set engine_margin 20.0
-set engine_density 0.6
 
 # The frontier-to-visited loop ends at the visited bitmap and closes in one cycle.
 set loop_endpoints {u_fill_engine.visited*/D}
