@@ -161,9 +161,13 @@ Finalize
 --------
 
 The finalize reads one jet in two cycles. Phase 0 presents E, XX, X and XY to
-the product units, phase 1 presents E, YY, Y and -X with Y. The products are
-registered, and the differences and the sum of the two phases are taken in
-the next cycle. This gives
+the product units, phase 1 presents E, YY, Y and -X with Y. Each product is
+registered as partial products of about half its width: E times the upper
+and lower 18 bits of the second moment, the cross factor times the upper and
+lower 18 bits of XY or Y, and the square of X or Y as h\ :sup:`2`, h l and
+l\ :sup:`2` of its upper 15 and lower 15 bits. The next cycle adds the
+partial products up together with the difference, or with the sum of the two
+phases. This gives
 
 * phase 0: A = E XX - X\ :sup:`2` and E XY,
 * phase 1: B = E YY - Y\ :sup:`2` and C = E XY - X Y.
@@ -173,14 +177,20 @@ single leading-one position gives the shift k of the specification's step 2.
 4 (ab - c\ :sup:`2`) never exceeds (a + b)\ :sup:`2`, because their difference is
 (a - b)\ :sup:`2` + 4c\ :sup:`2`, so the quotient floor(1020 (ab - c\ :sup:`2`) /
 (a + b)\ :sup:`2`) fits 8 bits and needs no clamp. A numerator of 0 or less,
-which includes a + b = 0, gives 0. The products ab, c\ :sup:`2` and the sum
-a + b are registered before the numerator and the square of the sum are
-formed.
+which includes a + b = 0, gives 0. The products ab, c\ :sup:`2`,
+a\ :sup:`2` and b\ :sup:`2` are registered as two partial products each,
+split at bit 8 of one factor. The next cycle forms the numerator from ab and
+c\ :sup:`2`, and the square of the sum as a\ :sup:`2` + b\ :sup:`2` + 2ab,
+so that no adder stands ahead of a product. A positive ab - c\ :sup:`2` is
+below 2\ :sup:`32`, so the numerator is formed modulo 2\ :sup:`42` and is
+exact wherever it is used.
 
 The EM fraction uses floor(floor(255 EM / 16) / E), which equals
 floor(255 EM / 16 E), so both fractions divide by E on one divider: the EM
 fraction in phase 0, the leading fraction in phase 1. The numerators are
-scaled by 255 in the cycle after the read. E = 0 gives 0 for both.
+scaled by 255 in the cycle after the read. The lead energy is capped at E
+after the scaling, as the smaller of 255 L and 255 E, so that the compare
+runs beside the scaling. E = 0 gives 0 for both.
 
 A jet without an axis has no records, so its sums read as zero and all its
 fields come out 0. Its axis fields are forced to 0.

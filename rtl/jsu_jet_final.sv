@@ -118,14 +118,18 @@ module jsu_jet_final #(
   // fraction numerators
   // Scale one cycle after the read, off the path of the sums' read port. The
   // EM fraction is floor(floor(255 EM / 16) / E), which equals
-  // floor(255 EM / 16E), so both fractions divide by E.
-  logic [19:0] lead_capped;
+  // floor(255 EM / 16E), so both fractions divide by E. The lead energy is
+  // capped at E after scaling, 255 min(L, E) being min(255 L, 255 E), so that
+  // the compare runs beside the two scalings instead of ahead of one.
+  logic        lead_over;
   logic [33:0] em_scaled;
   logic [27:0] lead_scaled;
+  logic [27:0] energy_scaled;
 
-  assign lead_capped = 22'(op_fraction_base[19:0]) > op_energy ? 20'(op_energy) : op_fraction_base[19:0];
+  assign lead_over = 22'(op_fraction_base[19:0]) > op_energy;
   assign em_scaled = (34'(op_fraction_base) << 8) - 34'(op_fraction_base);
-  assign lead_scaled = (28'(lead_capped) << 8) - 28'(lead_capped);
+  assign lead_scaled = (28'(op_fraction_base[19:0]) << 8) - 28'(op_fraction_base[19:0]);
+  assign energy_scaled = (28'(op_energy[19:0]) << 8) - 28'(op_energy[19:0]);
 
   logic        fr_valid;
   logic        fr_phase;
@@ -145,7 +149,12 @@ module jsu_jet_final #(
     fr_keep <= op_keep;
     fr_energy <= op_energy;
     fr_zero <= op_energy == '0;
-    fr_num <= op_phase ? 30'(lead_scaled) : em_scaled[33:4];
+    if (!op_phase)
+      fr_num <= em_scaled[33:4];
+    else if (lead_over)
+      fr_num <= 30'(energy_scaled);
+    else
+      fr_num <= 30'(lead_scaled);
   end
 
   // EM fraction (phase 0) and lead fraction (phase 1)
@@ -172,15 +181,24 @@ module jsu_jet_final #(
   assign fraction_lead = fraction_tag[4];
   assign fraction_jet = fraction_tag[3:0];
 
-  // tensor products
-  // Phase 0 gives E XX, X^2 and E XY, phase 1 gives E YY, Y^2 and -X Y.
+  // tensor products in two halves
+  // Phase 0 gives E XX, X^2 and E XY, phase 1 gives E YY, Y^2 and -X Y. Each
+  // product is registered as partial products of about half its width, and the
+  // term stage adds them up with its difference or sum, because a whole
+  // product of 30 by 30 bits took the full cycle after placement
+  // (runs/jsu_top_place_3). The square is split as
+  // (h 2^15 + l)^2 = h^2 2^30 + h l 2^16 + l^2.
   logic               pp_valid;
   logic               pp_phase;
   logic [3:0]         pp_jet;
   logic               pp_keep;
-  logic signed [57:0] product_moment;
-  logic signed [57:0] product_first;
-  logic signed [57:0] product_cross;
+  logic signed [40:0] moment_high;
+  logic [39:0]        moment_low;
+  logic signed [29:0] first_high;
+  logic signed [30:0] first_middle;
+  logic [29:0]        first_low;
+  logic signed [45:0] cross_high;
+  logic signed [46:0] cross_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -190,14 +208,28 @@ module jsu_jet_final #(
     pp_phase <= op_phase;
     pp_jet <= op_jet;
     pp_keep <= op_keep;
-    product_moment <= $signed({1'b0, op_energy}) * op_moment;
-    product_first <= op_first * op_first;
-    product_cross <= op_factor * op_cross;
+    moment_high <= $signed({1'b0, op_energy}) * $signed(op_moment[35:18]);
+    moment_low <= op_energy * op_moment[17:0];
+    first_high <= $signed(op_first[29:15]) * $signed(op_first[29:15]);
+    first_middle <= $signed(op_first[29:15]) * $signed({1'b0, op_first[14:0]});
+    first_low <= op_first[14:0] * op_first[14:0];
+    cross_high <= op_factor * $signed(op_cross[34:18]);
+    cross_low <= op_factor * $signed({1'b0, op_cross[17:0]});
   end
 
   // tensor terms
   // Phase 0 gives A = E XX - X^2 and E XY, phase 1 gives B = E YY - Y^2 and
-  // C = E XY - X Y, the product of phase 0 being added back in.
+  // C = E XY - X Y, the product of phase 0 being added back in. Every partial
+  // product is extended to 58 bits, and the sums are exact modulo 2^58 because
+  // each term fits.
+  logic [57:0] product_moment;
+  logic [57:0] product_first;
+  logic [57:0] product_cross;
+
+  assign product_moment = (58'(moment_high) << 18) + 58'(moment_low);
+  assign product_first = (58'(first_high) << 30) + (58'(first_middle) << 16) + 58'(first_low);
+  assign product_cross = (58'(cross_high) << 18) + 58'(cross_low);
+
   logic               pr_valid;
   logic               pr_phase;
   logic [3:0]         pr_jet;
@@ -262,13 +294,22 @@ module jsu_jet_final #(
     nm_c <= 17'(term_cross >>> shift);
   end
 
-  // products ab and c^2, each a quarter of the spec's, and the sum a + b
+  // partial products of ab, c^2 and the square of a + b
+  // Each is split at bit 8 of one factor, and (a + b)^2 is taken as
+  // a^2 + b^2 + 2ab, so that no product and no sum of a + b comes ahead of
+  // the square in one cycle (runs/jsu_top_place_3). ab and c^2 are each a
+  // quarter of the spec's.
   logic               pd_valid;
   logic [3:0]         pd_jet;
   logic               pd_keep;
-  logic signed [33:0] product_ab;
-  logic signed [33:0] product_cc;
-  logic [16:0]        pd_sum;
+  logic [23:0]        ab_high;
+  logic [23:0]        ab_low;
+  logic signed [25:0] cc_high;
+  logic signed [25:0] cc_low;
+  logic [23:0]        aa_high;
+  logic [23:0]        aa_low;
+  logic [23:0]        bb_high;
+  logic [23:0]        bb_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -277,17 +318,31 @@ module jsu_jet_final #(
       pd_valid <= nm_valid;
     pd_jet <= nm_jet;
     pd_keep <= nm_keep;
-    product_ab <= $signed({1'b0, nm_a}) * $signed({1'b0, nm_b});
-    product_cc <= nm_c * nm_c;
-    pd_sum <= 17'(nm_a) + 17'(nm_b);
+    ab_high <= nm_a * nm_b[15:8];
+    ab_low <= nm_a * nm_b[7:0];
+    cc_high <= nm_c * $signed(nm_c[16:8]);
+    cc_low <= nm_c * $signed({1'b0, nm_c[7:0]});
+    aa_high <= nm_a * nm_a[15:8];
+    aa_low <= nm_a * nm_a[7:0];
+    bb_high <= nm_b * nm_b[15:8];
+    bb_low <= nm_b * nm_b[7:0];
   end
 
   // planar flow floor(255 * 4 (ab - c^2) / (a + b)^2)
   // 4 (ab - c^2) never exceeds (a + b)^2, so the quotient fits 8 bits. A
-  // numerator of 0 or less, which includes a + b = 0, gives 0.
-  logic signed [33:0] flow_difference;
+  // numerator of 0 or less, which includes a + b = 0, gives 0. A positive
+  // ab - c^2 is below 2^32, so its numerator taken modulo 2^42 is exact.
+  logic [33:0] product_ab;
+  logic [33:0] product_cc;
+  logic [33:0] flow_difference;
+  logic [41:0] numerator_ab;
+  logic [41:0] numerator_cc;
 
+  assign product_ab = (34'(ab_high) << 8) + 34'(ab_low);
+  assign product_cc = (34'(cc_high) << 8) + 34'(cc_low);
   assign flow_difference = product_ab - product_cc;
+  assign numerator_ab = (42'(ab_high) << 18) + (42'(ab_low) << 10) - (42'(ab_high) << 10) - (42'(ab_low) << 2);
+  assign numerator_cc = (42'(cc_high) << 18) + (42'(cc_low) << 10) - (42'(cc_high) << 10) - (42'(cc_low) << 2);
 
   logic        sm_valid;
   logic [3:0]  sm_jet;
@@ -303,8 +358,8 @@ module jsu_jet_final #(
       sm_valid <= pd_valid;
     sm_jet <= pd_jet;
     sm_keep <= pd_keep;
-    flow_num <= (42'(flow_difference[31:0]) << 10) - (42'(flow_difference[31:0]) << 2);
-    flow_den <= 34'(pd_sum) * 34'(pd_sum);
+    flow_num <= numerator_ab - numerator_cc;
+    flow_den <= (34'(aa_high) << 8) + 34'(aa_low) + (34'(bb_high) << 8) + 34'(bb_low) + (product_ab << 1);
     flow_zero <= flow_difference[33] || flow_difference == '0;
   end
 

@@ -91,3 +91,13 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - no detailed route
      - 10,570
      - 66,467
+   * - `jsu_top_place_3 <jsu_top_place_3.rst>`_
+     - jsu_top
+     - global route
+     - +21.6
+     - 0
+     - -5.9
+     - 54 (global route)
+     - no detailed route
+     - not recorded
+     - 61,503

@@ -18,11 +18,16 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# setup repair
+# setup repair in functional mode
 # Resize and buffer the paths that miss, because synthesis sizes the jet path's
 # arithmetic to just meet its own estimate, and placement takes 30 to 80 ps
-# from it.
+# from it. Hold scan_en low for the repair, as the functional constraints do,
+# because with it free the repair spends itself on scan_en into the partitions,
+# a path that only shifts at 10 ns. Let it go again for the reports and the
+# hold repair after the clock tree, which must see the shift paths.
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
+unset_case_analysis [get_ports $scan_enable]
 global_connect
 
 # legal placement

@@ -17,13 +17,17 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v flow/jsu_top/floorplan.tcl flow/jsu
 	@! grep -E "$(UNMATCHED)" $(@D)/2_floorplan.log || (echo "floorplan: a constraint matches nothing"; rm $@; exit 1)
 
 # placement, scan chains by clock and design repair
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/jsu_top/place.tcl flow/jsu_top/scan.tcl flow/scan.tcl flow/jsu_top/checks.tcl $(TOP_FLOW)
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/jsu_top/place.tcl flow/jsu_top/shift.tcl flow/jsu_top/scan.tcl flow/scan.tcl \
+  flow/jsu_top/checks.tcl constraints/jsu_top.shift.sdc $(TOP_FLOW)
 	@echo "place: jsu_top"
 	$(TOP_ENV) FROM_DB=$< $(LAYOUT) flow/jsu_top/place.tcl > $(@D)/3_place.log 2>&1 || (tail -20 $(@D)/3_place.log; exit 1)
 	@grep -E "^(place|scan|check):" $(@D)/3_place.log
 	@! grep -E "$(UNMATCHED)" $(@D)/3_place.log || (echo "place: a constraint matches nothing"; rm $@; exit 1)
 	VIEWS_DIR=$(VIEWS) DEF=$(@D)/3_place.def IMAGE=$(@D)/3_place.png $(DRAW) flow/jsu_top/picture.tcl \
 	  > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+	BLOCK=jsu_top VIEWS_DIR=$(VIEWS) OUT_DIR=$(TOP) SDC_FILE=constraints/jsu_top.shift.sdc FROM_DB=$@ \
+	  $(LAYOUT) flow/jsu_top/shift.tcl > $(@D)/3_place.shift.log 2>&1 || (tail -5 $(@D)/3_place.shift.log; rm $@; exit 1)
+	@grep "^shift:" $(@D)/3_place.shift.log
 
 # global route and its congestion map
 route-jsu_top: $(TOP)/4_groute.odb
