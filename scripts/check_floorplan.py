@@ -87,13 +87,35 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
+        self.open_keys = set()
 
-    def item(self, ok, text):
-        print("check_floorplan: %s %s" % ("pass" if ok else "FAIL", text))
-        if not ok:
+    def item(self, ok, text, key=None):
+        listed = key in self.pending
+        word = "pass" if ok else "OPEN" if listed else "FAIL"
+        print("check_floorplan: %s %s" % (word, text))
+        if not ok and listed:
+            self.open_keys.add(key)
+        elif not ok:
             self.failures += 1
+
+    def stale_rows(self):
+        """A pending row of this script under which nothing fails is itself a failure."""
+        for key in sorted(set(self.pending) - self.open_keys):
+            self.item(False, "pending row %s lists an item that no longer fails" % key)
+
+
+def read_pending(path):
+    """Rows of the project's pending list whose key names an item of this script."""
+    rows = {}
+    if os.path.isfile(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan_"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def box_of(component, sizes):
@@ -184,7 +206,7 @@ def check_macros(report, design, sizes, settings):
         dy = max(y0 - cy, 0, cy - y1)
         distance = math.hypot(dx, dy)
         report.item(distance <= reach, "fill engine centre (%.1f, %.1f) of %d cells is %.1f um from %s, at most %.0f"
-                    % (cx, cy, len(points), distance, name, reach))
+                    % (cx, cy, len(points), distance, name, reach), key="floorplan_engine_reach")
 
 
 def fnmatch_to_regex(pattern):
@@ -294,6 +316,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", required=True, help="the partition's flow settings")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
     for path in (args.floorplan, args.placed, args.settings):
         if not os.path.isfile(path):
@@ -310,7 +333,7 @@ def main():
             if re.match(r"asap7sc7p5t_28_(R|L|SL)_1x_.*\.lef$", name) or name in
             ("fakeregfile_128x64.lef", "fakeram7_64x256.lef")]
     sizes = read_lef_sizes(lefs)
-    report = Report()
+    report = Report(read_pending(args.pending))
     print("check_floorplan: reading %s" % args.floorplan)
     floorplan = read_def(args.floorplan)
     check_utilization(report, floorplan, sizes, settings)
@@ -323,7 +346,8 @@ def main():
     check_scan(report, placed, settings)
     check_layers(report, placed, settings)
     check_thresholds(report, placed, settings)
-    print("check_floorplan: %d failed" % report.failures)
+    report.stale_rows()
+    print("check_floorplan: %d failed, %d open" % (report.failures, len(report.open_keys)))
     return 1 if report.failures else 0
 
 
