@@ -124,3 +124,31 @@ Second round
      - medium
      - The claim is replaced by the rule that a tower counts only when it connects to a seed inside its owner's window. The model finds clusters window by window.
      - ``test=boundary``, model test ``test_towers_beyond_halo_are_lost``
+
+Changes found in layout
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The cluster table turned R90 to face the partition's pin edge had no pin access, because its LEF covers the whole macro with an M4 obstruction, so detailed routing could not start.
+     - high
+     - The table stands upright at the north edge's centre with its pins facing east, towards its link logic.
+     - ``runs/jsu_sector_route_1.rst``, ``runs/jsu_sector_route_2.rst``
+   * - L2
+     - A placement region around the fill engine shut other cells out and piled the engine's own unnamed logic along its edges, so global routing overflowed.
+     - medium
+     - The region is removed. The engine's centre then lies up to 56.7 um from the east banks, against 50 um, which stays open in ``signoff/pending``.
+     - ``runs/jsu_sector_route_2.rst``, ``scripts/check_floorplan.py``
+   * - L3
+     - Each partition is 106.9 um high, because its register-file columns stand 100.8 um, so two rows and the 60 um spine make a die of 1.53:1 rather than about 2:1 at 52% utilization.
+     - medium
+     - None yet. A wider partition would reach 2:1 only at a lower utilization. Open in ``signoff/pending``.
+     - ``runs/jsu_top_place_3.rst``
