@@ -65,7 +65,7 @@ First round
      - The cell budget counted logic only. Taps, hold buffers and repair would raise the total to about 270,000.
      - medium
      - Logic budgets of 23,500 a partition and 17,000 at the top, with physical cells in the size table. ``N_JETS`` is set after the first synthesis.
-     - first synthesis record in ``runs/``
+     - ``runs/jsu_top_synth_1.rst``, ``runs/jsu_sector_place_1.rst``
    * - R10
      - The two clocks entered at opposite edges, leaving about 430 ps of a 1039.6 ps crossing.
      - medium
@@ -75,12 +75,12 @@ First round
      - The spine was 48 um high for about 1,600 horizontal wires, and a 240-bit threshold bus crossed the die.
      - medium
      - Spine at least 60 um. Configuration registers sit beside their users on a narrow register bus.
-     - top congestion map in ``runs/`` (open until the top is routed globally)
+     - top congestion maps in ``runs/jsu_top_place_1.rst`` and ``runs/jsu_top_place_3.rst``
    * - R12
      - Six register files with 33.6 um pin edges cannot all face the fill engine along one edge of about 110 um.
      - medium
      - Two columns of three along the west and east edges, pins facing inward.
-     - partition placement record in ``runs/`` (frontier-to-visited loop and layout picture)
+     - ``runs/jsu_sector_place_2.rst`` and ``runs/jsu_sector_route_2.rst`` (frontier-to-visited loop and layout picture)
 
 Second round
 ------------
