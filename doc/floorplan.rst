@@ -368,20 +368,37 @@ Power grid
      - 0.288 um wide, 5.4 um pitch
      - Spine and channels
    * - M7
-     - Pairs of 0.544 um, 2.7 um apart, five pairs a column (22.68 um pitch)
-     - Over the partitions and across the spine, none in the channels
+     - Pairs of 1.088 um, 0.256 um apart, five pairs a column (21.6 um pitch),
+       one pair astride each partition's centre line
+     - Over the partitions and across the spine; in each channel only the
+       pair that pdngen adds to join the channel's M6 straps
    * - M8
-     - 1.6 um wide, VDD and VSS 5.4 um apart, 10.8 um pitch for each net
+     - 1.6 um wide, VDD and VSS in turn every 2.7 um, 5.4 um pitch for each net
      - Whole core
    * - M9
-     - 1.6 um wide, VDD and VSS 5.4 um apart, 10.8 um pitch for each net; the supply pins
+     - 1.6 um wide, VDD and VSS in turn every 2.7 um, 5.4 um pitch for each net;
+       the supply pins
      - Whole core
 
 M6 and M8 both run horizontally, so the partitions' M6 supply pins are joined
 to the M8 and M9 straps through the M7 pairs above them. The pairs stay out of
-the channels, which the pass-through and the clocks cross on M7. The cuts
-between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um
+the channels, which the pass-through and the clocks cross on M7, except for the
+pair that pdngen adds in each channel to join the channel's own M6 straps. The
+cuts between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um
 apart, because pdngen's closer default breaks the kit's via spacing.
+
+The drop analysis of the sign-off command takes a partition as one load, fed in
+at the middle of each of its M6 supply pins, on the partition's centre line.
+With the first grid (pairs of 0.544 um M7 straps off the centre line, M8 and M9
+straps 10.8 um apart for each net) that put the worst drop at the partitions'
+centres: 1.95% on VDD and 2.84% on VSS (``runs/jsu_top_signoff_2.rst``).
+Exploratory OpenROAD drop analyses of that layout with the partitions' power
+alone and the grid built again in variants (one layer at a time made ideal,
+then wider and denser straps; the scripts are not kept) put most of the drop in
+the M6 pins between the centre line and the nearest M7 strap, and in the M8
+straps between the M7 straps and the fed M9 straps. The present grid therefore
+sets one M7 pair astride the centre line, doubles the M7 width and halves the
+M8 and M9 pitch. The figures of record are the sign-off runs' in ``runs/``.
 
 The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
 for each net, the two nets interleaved on a 20 um grid like a chessboard. For
@@ -389,7 +406,8 @@ the drop analysis each bump is modelled as four feed points on every M9 strap
 of its net that lies under it. ``make bumps`` writes them with
 ``scripts/bumps.py`` into ``flow/jsu_top/bumps.toml``, which the sign-off
 configuration includes. The script fails if a bump has no strap under it. For
-the floorplan above it lays 143 bumps of each net and 756 feed points of each.
+the floorplan above it lays 137 VDD and 136 VSS bumps, with 1,484 and 1,448
+feed points.
 
 Scan
 ----

@@ -15,13 +15,27 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.38
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# Put five pairs of M7 straps on each partition and none in the channels, which the pass-through and clocks cross on M7.
+# Put five pairs of 1.088 um M7 straps on each partition and none in the channels, which the pass-through and clocks
+# cross on M7. The drop analysis feeds a partition's current in at the middle of each of its M6 supply pins, so one pair
+# stands astride the partitions' centre line, the VSS strap west of it and the VDD strap east.
 set m7_pitch [expr {$column_pitch / 5}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $m7_pitch -offset [expr {$strap_pitch / 2}]
+set m7_width 1.088
+set m7_gap 0.256
+set core_west [expr {[[$chip getCoreArea] xMin] / double($dbu)}]
+set centres [lsort -unique [lmap inst [$chip getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_cell} continue
+  set box [$inst getBBox]
+  format %.3f [expr {fmod(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_west, $m7_pitch)}]
+}]]
+if {[llength $centres] != 1} {
+  error "pdn: the partitions' centres lie at [llength $centres] places on the M7 pitch ($centres), not one"
+}
+set m7_offset [expr {fmod([lindex $centres 0] - ($m7_gap + $m7_width) / 2 + $m7_pitch, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset
 
-# M8 and M9 over the whole die, with the supply pins on the M9 straps under the bumps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch - 1.6}] -pitch [expr {2 * $strap_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch - 1.6}] -pitch [expr {2 * $strap_pitch}] -offset 2.0
+# M8 and M9 over the whole die, VDD and VSS in turn every 2.7 um, with the supply pins on the M9 straps under the bumps
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
 
 # Space the V6 and V8 cuts wider than pdngen's default, which breaks the kit's via spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
