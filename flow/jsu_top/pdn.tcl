@@ -15,12 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.38
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# Put five pairs of 1.088 um M7 straps on each partition and none in the channels, which the pass-through and clocks
-# cross on M7. The drop analysis feeds a partition's current in at the middle of each of its M6 supply pins, so one pair
-# stands astride the partitions' centre line, the VSS strap west of it and the VDD strap east.
+# Put five groups of M7 straps on each partition and none in the channels, which the pass-through and clocks cross
+# on M7: two VSS straps and two VDD straps a group, each 0.608 um, under the deck's widest M7 of 0.64 um. The drop
+# analysis feeds a partition's current in at the middle of each of its M6 supply pins, so one group stands astride
+# the partitions' centre line, the VSS straps west of it and the VDD straps east.
 set m7_pitch [expr {$column_pitch / 5}]
-set m7_width 1.088
+set m7_width 0.608
 set m7_gap 0.256
+set m7_space 0.2
 set core_west [expr {[[$chip getCoreArea] xMin] / double($dbu)}]
 set centres [lsort -unique [lmap inst [$chip getInsts] {
   if {[[$inst getMaster] getName] ne $partition_cell} continue
@@ -30,8 +32,12 @@ set centres [lsort -unique [lmap inst [$chip getInsts] {
 if {[llength $centres] != 1} {
   error "pdn: the partitions' centres lie at [llength $centres] places on the M7 pitch ($centres), not one"
 }
-set m7_offset [expr {fmod([lindex $centres 0] - ($m7_gap + $m7_width) / 2 + $m7_pitch, $m7_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset
+# Each add_pdn_stripe lays a VSS strap and then a VDD strap; the inner pair first, then the outer.
+foreach half [list [expr {($m7_gap + $m7_width) / 2}] [expr {($m7_gap + $m7_width) / 2 + $m7_width + $m7_space}]] {
+  set offset [expr {fmod([lindex $centres 0] - $half + $m7_pitch, $m7_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2 * $half - $m7_width}] -pitch $m7_pitch \
+    -offset $offset
+}
 
 # M8 and M9 over the whole die, VDD and VSS in turn every 2.7 um, with the supply pins on the M9 straps under the bumps
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch -offset 2.0
