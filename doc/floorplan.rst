@@ -368,8 +368,10 @@ Power grid
      - 0.288 um wide, 5.4 um pitch
      - Spine and channels
    * - M7
-     - Pairs of 1.088 um, 0.256 um apart, five pairs a column (21.6 um pitch),
-       one pair astride each partition's centre line
+     - Groups of two VSS and two VDD straps, each 0.608 um (the deck allows
+       M7 no wider than 0.64 um), 0.2 um apart within a net and 0.256 um
+       between the nets, five groups a column (21.6 um pitch), one group
+       astride each partition's centre line
      - Over the partitions and across the spine; in each channel only the
        pair that pdngen adds to join the channel's M6 straps
    * - M8
@@ -381,9 +383,9 @@ Power grid
      - Whole core
 
 M6 and M8 both run horizontally, so the partitions' M6 supply pins are joined
-to the M8 and M9 straps through the M7 pairs above them. The pairs stay out of
+to the M8 and M9 straps through the M7 groups above them. The groups stay out of
 the channels, which the pass-through and the clocks cross on M7, except for the
-pair that pdngen adds in each channel to join the channel's own M6 straps. The
+one pair of 0.608 um straps that pdngen adds in each channel to join the channel's own M6 straps. The
 cuts between M6 and M7 stand 0.078 um apart and those between M8 and M9 0.114 um
 apart, because pdngen's closer default breaks the kit's via spacing.
 
@@ -397,8 +399,11 @@ alone and the grid built again in variants (one layer at a time made ideal,
 then wider and denser straps; the scripts are not kept) put most of the drop in
 the M6 pins between the centre line and the nearest M7 strap, and in the M8
 straps between the M7 straps and the fed M9 straps. The present grid therefore
-sets one M7 pair astride the centre line, doubles the M7 width and halves the
-M8 and M9 pitch. The figures of record are the sign-off runs' in ``runs/``.
+sets one M7 group astride the centre line, puts more than twice the M7 metal
+there and halves the M8 and M9 pitch. Single 1.088 um straps dropped 0.681%
+and 0.633% but broke the deck's M7 width rule (``runs/jsu_top_signoff_3.rst``);
+two 0.608 um straps a net drop 1.026% on VDD and 0.782% on VSS
+(``runs/jsu_top_signoff_4.rst``).
 
 The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
 for each net, the two nets interleaved on a 20 um grid like a chessboard. For

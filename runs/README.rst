@@ -161,3 +161,23 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - not reported
      - 10,358
      - 68,779
+   * - `jsu_top_signoff_3 <jsu_top_signoff_3.rst>`_
+     - jsu_top
+     - whole sign-off run (fail: M7 strap width in DRC)
+     - +32.2
+     - 0
+     - +10.3
+     - 0
+     - 50 judged (M7.W.2)
+     - 10,424
+     - 68,738
+   * - `jsu_top_signoff_4 <jsu_top_signoff_4.rst>`_
+     - jsu_top
+     - whole sign-off run (pass)
+     - +18.3
+     - 0
+     - +9.9
+     - 0
+     - 0 judged
+     - 10,416
+     - 69,141
