@@ -83,4 +83,11 @@ Own scripts on this layout
      - channels, SLVT share, IR split and pass-through pass; die aspect
        1.53:1 open (pending)
    * - ``make flat-timing``
-     - FLAT
+     - both levels flat with each instance's SPEF from the flow: setup +6.7 ps
+       (SS, func), +6,349.1 ps (SS, shift), hold +10.6 ps (FF, both modes),
+       +25.6 ps at SS; 0 failing and 0 unconstrained endpoints
+
+Flat setup at SS (+6.7 ps) is 11.6 ps under the sign-off's +18.3 ps on the
+partition's views. It agrees with the flow's own figure on the same SPEF
+(+6.5 ps), so the gap lies between the flow's extraction and the sign-off's,
+not in a budget: no path passes its budgets and fails flat.
