@@ -54,52 +54,56 @@ proc pins_on_track {master y} {
   expr {abs($miss) < 0.001 || abs($miss - $::m4_pitch) < 0.001}
 }
 
-# Cap the width so that the middle of the core lies within reach of every bank.
+# Take the width that the top's column pitch leaves, and check that the middle of the core lies within reach of every bank.
 set site_width 0.054
+set margin [expr {4 * $row_height}]
+set core_width [snap [expr {$die_width - 2 * $margin}] $site_width]
 set reach [expr {sqrt($engine_reach ** 2 - ($bank_height / 2) ** 2)}]
-set widest [snap [expr {2 * ($bank_width + $reach) - 4.0}] $site_width]
+set widest [expr {2 * ($bank_width + $reach) - 4.0}]
+if {$core_width > $widest} {
+  error "floorplan: core of $core_width um is wider than the $widest um that keeps every bank within reach"
+}
 
-# Size the core for the target utilization with taps, in an even number of rows, from the widest core down.
+# Size the core for the target utilization with taps, in an even number of rows.
 # A strip under 14 um between the table and a column gets no rows, because it would get no tap, and counts with the halos.
-# The row count is then moved by the fewest rows that put the SRAMs, flush with the north edge, on the M4 tracks.
+# The row count is the one nearest the target that puts the SRAMs, flush with the north edge, on the M4 tracks.
+# A column may end less than its halo above the south edge, where the halo only blocks the lowest rows beside it.
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set margin [expr {4 * $row_height}]
-set core_width $widest
-while 1 {
-  set strip [expr {($core_width - $table_width) / 2 - $bank_width - 2 * $macro_halo}]
-  set keepout [expr {2 * ($bank_width + $macro_halo) * ($column_height + $macro_halo)
-    + ($table_width + 2 * $macro_halo) * ($table_height + $macro_halo)}]
-  if {$strip < 14.0} {
-    set keepout [expr {$keepout + 2 * max($strip, 0) * ($table_height + $macro_halo)}]
-  }
-  set taps 0
-  for {set round 0} {$round < 3} {incr round} {
-    set core_area [expr {($cell_area + $taps * $tap_area) / $target_utilization + $keepout}]
-    set exact_rows [expr {$core_area / $core_width / $row_height}]
-    set rows ""
-    foreach step {0 2 -2 4} {
-      set candidate [expr {2 * int(round($exact_rows / 2)) + $step}]
-      set top [expr {$margin + $candidate * $row_height}]
-      if {[pins_on_track $bank_master [expr {$top - $bank_height}]] && [pins_on_track $table_master [expr {$top - $table_height}]]} {
-        set rows $candidate
-        break
-      }
+set strip [expr {($core_width - $table_width) / 2 - $bank_width - 2 * $macro_halo}]
+set keepout [expr {2 * ($bank_width + $macro_halo) * ($column_height + $macro_halo)
+  + ($table_width + 2 * $macro_halo) * ($table_height + $macro_halo)}]
+if {$strip < 14.0} {
+  set keepout [expr {$keepout + 2 * max($strip, 0) * ($table_height + $macro_halo)}]
+}
+set taps 0
+for {set round 0} {$round < 3} {incr round} {
+  set core_area [expr {($cell_area + $taps * $tap_area) / $target_utilization + $keepout}]
+  set exact_rows [expr {$core_area / $core_width / $row_height}]
+  set rows ""
+  set nearest 1e9
+  for {set candidate [expr {2 * int(floor($exact_rows / 2)) - 4}]} {$candidate <= $exact_rows + 6} {incr candidate 2} {
+    set top [expr {$margin + $candidate * $row_height}]
+    if {![pins_on_track $bank_master [expr {$top - $bank_height}]] || ![pins_on_track $table_master [expr {$top - $table_height}]]} continue
+    if {abs($candidate - $exact_rows) < $nearest} {
+      set rows $candidate
+      set nearest [expr {abs($candidate - $exact_rows)}]
     }
-    if {$rows eq ""} {
-      error "floorplan: no row count near $exact_rows puts the SRAM pins on the M4 tracks"
-    }
-    set core_height [expr {$rows * $row_height}]
-    set taps [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
   }
-  if {$core_height >= $column_height + $macro_halo || $strip < 0} break
-  set core_width [expr {$core_width - 10 * $site_width}]
+  if {$rows eq ""} {
+    error "floorplan: no row count near $exact_rows puts the SRAM pins on the M4 tracks"
+  }
+  set core_height [expr {$rows * $row_height}]
+  set taps [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
 }
 puts [format "floorplan: %d flops, cells %.1f um2, about %d taps, SRAMs with halos %.1f um2" $flops $cell_area $taps $keepout]
-puts [format "floorplan: core %.3f x %.3f um, %d rows, %.1f um strips beside the table" $core_width $core_height $rows $strip]
+puts [format "floorplan: core %.3f x %.3f um, %d rows for %.1f, %.1f um strips beside the table" $core_width $core_height $rows $exact_rows $strip]
 
-if {$core_height < $column_height + $macro_halo} {
+if {$core_height < $column_height} {
   error "floorplan: core of $core_height um is lower than the bank columns"
+}
+if {$strip < 0} {
+  error "floorplan: core of $core_width um leaves no room between the table and the bank columns"
 }
 
 # Leave a margin of four rows between core and die, so that the straps end short of the pins.

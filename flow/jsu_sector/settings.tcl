@@ -8,6 +8,8 @@ set black_boxes {}
 
 # floorplan
 set target_utilization 0.52
+# The top's columns stand 108 um apart, 20 of its 5.4 um strap pitches, and the channel between them takes 11.88 um.
+set die_width 96.12
 set row_height 0.27
 set macro_halo 2.0
 set tap_distance 25
