@@ -90,17 +90,21 @@ foreach lib [$db getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
-set core_width [snap_up [expr {4 * $partition_width + 3 * $channel + $column_west}] $site_width]
+set row_width [snap_up [expr {4 * $partition_width + 3 * $channel + $column_west}] $site_width]
 set spine_for_wires [expr {$spine_wires / $spine_tracks}]
-set spine_for_cells [expr {$cell_area / $spine_utilization / $core_width}]
+set spine_for_cells [expr {$cell_area / $spine_utilization / $row_width}]
 set spine [snap_up [tcl::mathfunc::max $spine_min $spine_for_wires $spine_for_cells] [expr {2 * $row_height}]]
 puts [format "floorplan: cells %.0f um2, spine %.2f um for wires, %.2f um for cells, %.2f um (%d rows)" \
   $cell_area $spine_for_wires $spine_for_cells $spine [expr {round($spine / $row_height)}]]
 
-# die
+# Widen the core east of the partitions to the die's aspect. The jet path and the AXI slave take that end, beside their pins.
 set core_height [expr {2 * $partition_height + $spine}]
-set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [snap_up [expr {max($row_width, $die_aspect * $die_height - 2 * $core_margin)}] $site_width]
+puts [format "floorplan: partition rows %.2f um wide, core %.2f um wide for a %.1f:1 die" $row_width $core_width $die_aspect]
+
+# die
+set die_width [expr {$core_width + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -22,6 +22,7 @@ set core_margin 1.08
 set strap_pitch 5.4
 set channel_limit 12.0
 set spine_min 60.0
+set die_aspect 2.0
 set spine_utilization 0.5
 set tap_distance 25
 
