@@ -145,10 +145,10 @@ Changes found in layout
    * - L2
      - A placement region around the fill engine shut other cells out and piled the engine's own unnamed logic along its edges, so global routing overflowed.
      - medium
-     - The region is removed. The engine's centre then lies up to 56.7 um from the east banks, against 50 um, which stays open in ``signoff/pending``.
+     - The region is removed. The engine's centre then lies up to 55.0 um from the east queue bank, against 50 um, which stays open in ``signoff/pending``.
      - ``runs/jsu_sector_route_2.rst``, ``scripts/check_floorplan.py``
    * - L3
-     - Each partition is 106.9 um high, because its register-file columns stand 100.8 um, so two rows and the 60 um spine make a die of 1.53:1 rather than about 2:1 at 52% utilization.
+     - Each partition is about 105 um high, because its register-file columns stand 100.8 um, so two rows and the 60 um spine make a die of 1.53:1 rather than about 2:1 at 52% utilization.
      - medium
-     - None yet. A wider partition would reach 2:1 only at a lower utilization. Open in ``signoff/pending``.
-     - ``runs/jsu_top_place_3.rst``
+     - The core is widened east of the partition rows to twice the die's height. A wider partition would reach 2:1 only at a lower utilization.
+     - ``runs/jsu_top_place_3.rst``, ``runs/jsu_top_signoff_5.rst``

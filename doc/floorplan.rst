@@ -72,18 +72,23 @@ the strips that get no rows. The script proceeds as follows:
 
 1. It sums the cell area of the netlist, taking each DFFHQN flop as the SDFH
    flop that replaces it after the floorplan.
-2. It caps the core width so that the middle of the core lies within 50 um of
-   every register file: twice the width of a bank plus the reach across, less
-   4 um of margin.
-3. From that width downwards, it takes the first width at which the core,
-   sized for 52% in an even number of 0.27 um rows, is at least as high as a
-   bank column and its halo. A strip between the table and a column that is
-   narrower than 14 um gets no rows and counts with the halos.
-4. It moves the row count by the fewest even steps that put the SRAM pins on
-   the M4 tracks. With a margin of four rows below the core this means a row
-   count of 4 modulo 8, at most four rows from the count for 52%.
+2. It takes the die width from the top. The top's columns stand 108 um apart
+   (20 of its 5.4 um strap pitches), and the channel between two columns takes
+   11.88 um, so the die is 96.12 um wide and the core, inside four rows of
+   margin, 93.96 um. The floorplan fails if that core is wider than the 106.9
+   um that keeps the middle of the core within 50 um of every register file.
+3. It sizes the core for 52% in an even number of 0.27 um rows. A strip
+   between the table and a column that is narrower than 14 um gets no rows and
+   counts with the halos.
+4. It takes the row count nearest that size that puts the SRAM pins on the M4
+   tracks. With a margin of four rows below the core this means a row count
+   of 4 modulo 8, at most four rows from the count for 52%. The floorplan fails
+   if the core is lower than a bank column (100.8 um). A column may end less
+   than its 2 um halo above the core's south edge, where the halo only blocks
+   the lowest rows beside it.
 
-For the netlist of the run recorded in ``runs/`` the figures were these:
+For the netlist of the run recorded in ``runs/jsu_sector_signoff_4.rst`` the
+figures were these:
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +96,23 @@ For the netlist of the run recorded in ``runs/`` the figures were these:
    * - Quantity
      - Value
    * - Standard cells with scan twins
-     - 2,940 um2 (19,035 cells, 3,874 flops)
-   * - SRAMs and halos
+     - 2,938 um2 (3,874 flops)
+   * - SRAMs and halos, as estimated
      - 3,948 um2
+   * - Rows for 52%
+     - 383.4
    * - Core
-     - 93.96 um by 104.76 um, 388 rows
+     - 93.96 um by 102.60 um, 380 rows
    * - Die, with four rows of margin on every side
-     - 96.12 um by 106.92 um, 396 rows
+     - 96.12 um by 104.76 um, 388 rows
    * - Strips beside the table
      - 18.0 um, with rows
    * - Starting utilization, measured over the rows
-     - 50.6%
+     - 52.3% (2,977 um2 of cells and taps over 5,689 um2 of rows)
+
+The row count of 388, four rows above the count for 52%, gave 50.6% in the
+runs up to ``runs/jsu_sector_signoff_3.rst``, because the script then took the
+first aligned count upwards rather than the nearest one.
 
 The margin of four rows between core and die keeps the M5 straps clear of the
 pins. The die height is an even number of rows, so the partition can be placed
@@ -124,8 +135,8 @@ leaves the rest of the partition room.
 The check requires that the centre of the engine's cells lies within 50 um of
 every register file. Without a region the bitmaps take the free rows west of
 the table, because the table's logic fills those to its east, and the centre
-lies 6.7 um too far from the east queue bank (see
-``runs/jsu_sector_route_2.rst``).
+lies 55.0 um from the east queue bank, 5 um too far (see
+``runs/jsu_sector_route_2.rst`` and ``runs/jsu_sector_signoff_4.rst``).
 
 Pins
 ----
@@ -243,17 +254,19 @@ rounded up to an even number of rows.
    * - Quantity
      - Value
    * - Partition, routed abstract
-     - 96.12 um by 106.92 um
+     - 96.12 um by 104.76 um
    * - Column pitch and channel
      - 108.00 um, 11.88 um
    * - Spine
      - 60.48 um, 224 rows
    * - First column's offset from the core edge
      - 0.024 um, onto the M5 tracks
+   * - Partition rows
+     - 420.174 um (7,781 sites) wide
    * - Core
-     - 420.174 um (7,781 sites) by 274.32 um
+     - 542.16 um by 270.00 um
    * - Die, with four rows of margin on every side
-     - 422.334 um by 276.48 um
+     - 544.32 um by 272.16 um, 2.0 to 1
    * - Top cells with scan twins, at the floorplan
      - 8,798 um2
 
@@ -269,12 +282,18 @@ the column pitch is no multiple of the pin layer's pitch.
 Outline
 -------
 
-The top's outline is fixed at RTL freeze as 422.334 um by 276.48 um, an aspect
-of 1.53 to 1. It comes out at about 1.5 to 1 rather than 2 to 1, because the
-partition is taller than it is wide. Two rows and the spine fix the height,
-and four columns with channels of at most 12 um fix the width. This misses
-the specification's 2 to 1 and stands as an open item in
-``signoff/pending``.
+The outline is 544.32 um by 272.16 um, an aspect of 2 to 1. Two rows of
+partitions and the spine fix the height. Four columns with channels of at
+most 12 um fill only 420.17 um of the width, because the partition is taller
+than it is wide, so the core is widened to twice the die's height east of the
+partition rows (``die_aspect`` in ``flow/jsu_top/settings.tcl``), beside the
+``jet_*`` and ``s_axi_*`` pins. The placer keeps the jet path and the AXI
+slave in the spine, nearest the collector, so this east end of about 122 um
+by 270 um holds only the wires to those pins, taps and the power grid. It is
+the price of the chip's outline, and no cell is added to fill it.
+
+An outline of 422.334 um by 276.48 um (1.53 to 1), which the partition rows
+alone give, was used from RTL freeze up to ``runs/jsu_top_signoff_4.rst``.
 
 Regions
 -------

@@ -205,7 +205,8 @@ The RTL is frozen at commit 7921995. From then on an RTL change needs a reason
 from a report, a review or a failing test, and the run record that asks for it
 names that reason. Tests, constraints and layout scripts may still change.
 
-The top's outline is fixed at 422.334 um by 276.48 um (1.53 to 1), two rows of
-four partitions of 96.12 um by 106.92 um either side of a 60.48 um spine. The
-specification asks for about 2 to 1; :doc:`floorplan` gives the reason for the
-difference, which stays open.
+The top's outline is fixed at 544.32 um by 272.16 um (2 to 1): two rows of
+four partitions of 96.12 um by 104.76 um either side of a 60.48 um spine, and
+east of them the end that the outline adds beside the jet and AXI pins
+(:doc:`floorplan`). The outline of 422.334 um by 276.48 um first fixed at RTL
+freeze missed the specification's 2 to 1 and was widened.

@@ -181,3 +181,23 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged
      - 10,416
      - 69,141
+   * - `jsu_sector_signoff_4 <jsu_sector_signoff_4.rst>`_
+     - jsu_sector
+     - whole sign-off run (pass)
+     - +40.4
+     - 0
+     - +11.0
+     - 0
+     - 0 judged
+     - 3,374
+     - 24,217
+   * - `jsu_top_signoff_5 <jsu_top_signoff_5.rst>`_
+     - jsu_top
+     - whole sign-off run (pass), 2:1 die
+     - +41.4
+     - 0
+     - +9.5
+     - 0
+     - 0 judged
+     - 10,427
+     - 67,809
