@@ -391,8 +391,8 @@ Power grid
        M7 no wider than 0.64 um), 0.2 um apart within a net and 0.256 um
        between the nets, five groups a column (21.6 um pitch), one group
        astride each partition's centre line
-     - Over the partitions and across the spine; in each channel only the
-       pair that pdngen adds to join the channel's M6 straps
+     - Over the partitions, across the spine and over the east end; in each
+       channel only the pair that pdngen adds to join the channel's M6 straps
    * - M8
      - 1.6 um wide, VDD and VSS in turn every 2.7 um, 5.4 um pitch for each net
      - Whole core
@@ -422,7 +422,10 @@ sets one M7 group astride the centre line, puts more than twice the M7 metal
 there and halves the M8 and M9 pitch. Single 1.088 um straps dropped 0.681%
 and 0.633% but broke the deck's M7 width rule (``runs/jsu_top_signoff_3.rst``);
 two 0.608 um straps a net drop 1.026% on VDD and 0.782% on VSS
-(``runs/jsu_top_signoff_4.rst``).
+(``runs/jsu_top_signoff_4.rst``). On the 2 to 1 die the same grid drops
+0.880% on VDD and 1.128% on VSS (``runs/jsu_top_signoff_5.rst``), because the
+bump field is centred on the wider die and its pads stand at other places over
+the partitions. VSS then keeps only 0.07 points of the 1.2%.
 
 The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
 for each net, the two nets interleaved on a 20 um grid like a chessboard. For
@@ -430,7 +433,7 @@ the drop analysis each bump is modelled as four feed points on every M9 strap
 of its net that lies under it. ``make bumps`` writes them with
 ``scripts/bumps.py`` into ``flow/jsu_top/bumps.toml``, which the sign-off
 configuration includes. The script fails if a bump has no strap under it. For
-the floorplan above it lays 137 VDD and 136 VSS bumps, with 1,484 and 1,448
+the floorplan above it lays 176 VDD and 175 VSS bumps, with 1,872 and 1,860
 feed points.
 
 Scan
