@@ -88,13 +88,13 @@ ci:
 ci-steps: ci-function place check equiv early
 
 # every check of both levels
-# Both levels to GDS, the sign-off command on each, then the project's own scripts. Every step runs, and the
-# target fails at the end if any of them failed.
+# Both levels to GDS, the sign-off command on each, then the project's own scripts and the hand-off views. Every
+# step runs, and the target fails at the end if any of them failed.
 signoff: final views final-top
 	@failed=""; \
 	$(SIGNOFF) run signoff/jsu_sector.toml -j 4 || failed="$$failed jsu_sector"; \
 	$(SIGNOFF) run signoff/jsu_top.toml -j 4 || failed="$$failed jsu_top"; \
-	for step in check scan-sim reset-sim flat-timing targets; do \
+	for step in check scan-sim reset-sim flat-timing targets handoff; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -104,6 +104,7 @@ include flow/jsu_top/top.mk
 include flow/route.mk
 include flow/gate_checks.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # model and testbench
 model-test:
