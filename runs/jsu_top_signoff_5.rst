@@ -138,3 +138,21 @@ partition's views, and flat hold at FF (+10.2 ps) is 0.7 ps over the
 sign-off's. No path passes its budgets and fails flat, so no budget changes.
 The flow's own setup figure on the top (+7.1 ps) lies under both, because it
 reads the partition through its views with the flow's own extraction.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` on a fresh clone of commit 5bbc405, with an empty build
+folder, rebuilt both levels from the RTL and ran both sign-off runs and the
+project's scripts in 133 minutes::
+
+  SIGNOFF PASS jsu_sector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS jsu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: every level and script passed
+
+The partition's final DEF and views were byte for byte those of the runs
+above, and the flat timing summary was the same. The lock check is not
+applicable in a clone outside the project's own folder, which holds no copy of
+the locked limits to compare with; the run above passed it. ``make handoff``
+on that build (commit c22fb63) gave the same files as on the build of this
+record, but for the time stamps inside the two GDS files.
