@@ -151,8 +151,7 @@ project's scripts in 133 minutes::
   signoff: every level and script passed
 
 The partition's final DEF and views were byte for byte those of the runs
-above, and the flat timing summary was the same. The lock check is not
-applicable in a clone outside the project's own folder, which holds no copy of
-the locked limits to compare with; the run above passed it. ``make handoff``
+above, and the flat timing summary was the same. The lock check reported
+itself not applicable in the clone, and the run above passed it. ``make handoff``
 on that build (commit c22fb63) gave the same files as on the build of this
 record, but for the time stamps inside the two GDS files.
