@@ -66,7 +66,74 @@ proc swap_scan_flops {enable exclude} {
   return $swapped
 }
 
-# Stitch the scan flops into chains of equal length, each in its own vertical strip and snaking by rows.
+# Return the clock gate that drives a flop's clock, through buffers and inverters, or the clock net's name.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || $input eq ""} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Split flops {x y inst} by clock gate, the groups in order of their mean position along the given index.
+# A chain then joins flops of different gates only once a group, because the tree balances gated against free
+# branches coarsely and each such link otherwise needs hold buffers.
+proc clock_groups {flops index} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_group [lindex $flop 2]] $flop
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop $index]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
+  }
+  lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }
+}
+
+# Order flops {x y inst} in a snake by rows, south to north, alternating west and east.
+proc row_snake {flops} {
+  set ordered {}
+  set row {}
+  set row_y ""
+  set flip 0
+  foreach flop [lsort -integer -index 1 $flops] {
+    set y [lindex $flop 1]
+    if {$row_y ne "" && $y != $row_y} {
+      lappend ordered {*}[lsort -integer -index 0 {*}[expr {$flip ? "-decreasing" : ""}] $row]
+      set flip [expr {!$flip}]
+      set row {}
+    }
+    set row_y $y
+    lappend row $flop
+  }
+  lappend ordered {*}[lsort -integer -index 0 {*}[expr {$flip ? "-decreasing" : ""}] $row]
+  return $ordered
+}
+
+# Stitch the scan flops into chains of equal length, each in its own vertical strip, by clock group and snaking by rows.
 proc stitch_scan_chains {inputs outputs last_exclude} {
   set block [ord::get_db_block]
   set flops {}
@@ -87,22 +154,12 @@ proc stitch_scan_chains {inputs outputs last_exclude} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set strip [lsort -integer -index 1 [lrange $flops $first $last]]
     set ordered {}
-    set row {}
-    set row_y ""
-    set flip 0
-    foreach flop $strip {
-      set y [lindex $flop 1]
-      if {$row_y ne "" && $y != $row_y} {
-        lappend ordered {*}[lsort -integer -index 0 {*}[expr {$flip ? "-decreasing" : ""}] $row]
-        set flip [expr {!$flip}]
-        set row {}
-      }
-      set row_y $y
-      lappend row $flop
+    set groups [clock_groups [lrange $flops $first $last] 1]
+    foreach group $groups {
+      lappend ordered {*}[row_snake $group]
     }
-    lappend ordered {*}[lsort -integer -index 0 {*}[expr {$flip ? "-decreasing" : ""}] $row]
+    puts "scan: chain $chain takes [llength $groups] clock groups"
 
     # Keep a synchronizer's first stage off the end of a chain.
     set index [expr {[llength $ordered] - 1}]

@@ -49,7 +49,7 @@ proc snake_order {flops width} {
   lmap flop $ordered { lindex $flop 2 }
 }
 
-# Stitch the scan flops into chains by clock. The chains of one clock share its flops equally, each in its own strip of x.
+# Stitch the scan flops into chains by clock, and by clock gate within each chain. The chains of one clock share its flops equally, each in its own strip of x.
 proc stitch_clock_chains {inputs outputs clocks last_exclude column_width} {
   set block [ord::get_db_block]
   set by_clock [dict create]
@@ -79,7 +79,12 @@ proc stitch_clock_chains {inputs outputs clocks last_exclude column_width} {
     foreach chain [lsearch -all $clocks $clock] {
       set first [expr {$strip * $total / $count}]
       set last [expr {($strip + 1) * $total / $count - 1}]
-      set ordered [snake_order [lrange $flops $first $last] $column_width]
+      set ordered {}
+      set groups [clock_groups [lrange $flops $first $last] 0]
+      foreach group $groups {
+        lappend ordered {*}[snake_order $group $column_width]
+      }
+      puts "scan: chain $chain takes [llength $groups] clock groups"
 
       # Keep a synchronizer's first stage off the end of a chain.
       set turns [llength $ordered]
