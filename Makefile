@@ -16,7 +16,7 @@ include tools/tools.mk
 
 FLOW_COMMON = flow/setup.tcl flow/libraries.tcl flow/$$*/settings.tcl $$(CONSTRAINTS_$$*)
 
-.PHONY: synth floorplan place equiv views early check ci ci-steps ci-function signoff cases model-test bench clean
+.PHONY: synth floorplan place equiv views early loop check ci ci-steps ci-function signoff cases model-test bench clean
 
 # levels
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
@@ -69,10 +69,21 @@ early: $(BUILD)/$(PARTITION)/3_place.odb views $(BUILD)/jsu_top/synth/synth.v
 	$(SIGNOFF) run signoff/jsu_sector.toml --early $(BUILD)/jsu_sector/3_place.def
 	$(SIGNOFF) run signoff/jsu_top.toml --early $(BUILD)/jsu_top/synth/synth.v
 
-# floorplan and scan targets of the placed partition
-check: $(BUILD)/$(PARTITION)/3_place.odb
+# frontier-to-visited loop, setup at SS and hold at FF, of the routed partition or, where VIEW_FROM is placed, its placement
+LOOP_DIR = $(BUILD)/$(PARTITION)/loop_$(VIEW_FROM)
+loop: $(LOOP_DIR)/loop_SS.txt $(LOOP_DIR)/loop_FF.txt
+
+$(LOOP_DIR)/loop_%.txt: $(VIEW_DB) flow/loop.tcl constraints/$(PARTITION).func.sdc
+	@mkdir -p $(@D)
+	BLOCK=$(PARTITION) FROM_DB=$< $(VIEW_ENV) OUT_DIR=$(@D) CORNER=$* SDC_FILE=constraints/$(PARTITION).func.sdc \
+	  $(LAYOUT) flow/loop.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
+	@grep "^loop:" $(@D)/$*.log
+
+# floorplan and scan targets of the placed partition, and its loop
+check: $(BUILD)/$(PARTITION)/3_place.odb loop
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/$(PARTITION)/2_floorplan.def \
-	  --placed $(BUILD)/$(PARTITION)/3_place.def --settings flow/$(PARTITION)/settings.tcl
+	  --placed $(BUILD)/$(PARTITION)/3_place.def --settings flow/$(PARTITION)/settings.tcl \
+	  --loop $(LOOP_DIR)/loop_SS.txt --loop $(LOOP_DIR)/loop_FF.txt
 
 # sources and testbench of both levels
 # Mutants run since the testbench passes, and coverage since RTL freeze.

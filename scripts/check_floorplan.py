@@ -199,14 +199,15 @@ def check_macros(report, design, sizes, settings):
         return
     cx = sum(p[0] for p in points) / len(points)
     cy = sum(p[1] for p in points) / len(points)
+    # The reach is a placement guide, reported as a figure. The loop's slack judges the one-cycle test-and-set.
     reach = float(settings["engine_reach"])
     for name, component in sorted(banks.items()):
         x0, y0, x1, y1 = box_of(component, sizes)
         dx = max(x0 - cx, 0, cx - x1)
         dy = max(y0 - cy, 0, cy - y1)
         distance = math.hypot(dx, dy)
-        report.item(distance <= reach, "fill engine centre (%.1f, %.1f) of %d cells is %.1f um from %s, at most %.0f"
-                    % (cx, cy, len(points), distance, name, reach), key="floorplan_engine_reach")
+        print("check_floorplan: figure fill engine centre (%.1f, %.1f) of %d cells is %.1f um from %s, guide %.0f"
+              % (cx, cy, len(points), distance, name, reach))
 
 
 def fnmatch_to_regex(pattern):
@@ -300,6 +301,27 @@ def check_layers(report, design, settings):
     report.item(not pins_above, "no pin above M6 (%d found)" % len(pins_above))
 
 
+def check_loop(report, path):
+    """Judge the frontier-to-visited loop from a report of flow/loop.tcl."""
+    if not os.path.isfile(path):
+        report.item(False, "loop report %s is missing" % path)
+        return
+    text = open(path).read()
+    summary = re.search(r"^loop: (max|min) slack (-?[\d.]+) ps at (\w+) over (\d+) endpoints, (.+)$", text, re.M)
+    start = re.search(r"^Startpoint: (\S+)", text, re.M)
+    end = re.search(r"^Endpoint: (\S+)", text, re.M)
+    if not (summary and start and end):
+        report.item(False, "loop report %s has no summary line or worst path" % path)
+        return
+    check, slack, corner, endpoints, wires = summary.groups()
+    if int(endpoints) == 0:
+        report.item(False, "loop report %s covers no endpoint" % path)
+        return
+    slack = float(slack)
+    report.item(slack >= 0, "loop %s slack %+.1f ps at %s from %s to %s (%s endpoints, %s)"
+                % ("setup" if check == "max" else "hold", slack, corner, start.group(1), end.group(1), endpoints, wires))
+
+
 def check_thresholds(report, design, settings):
     limit = float(settings["slvt_limit"])
     cells = [master for master, _ in design["components"].values()
@@ -316,6 +338,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", required=True, help="the partition's flow settings")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    parser.add_argument("--loop", action="append", default=[], help="loop report of flow/loop.tcl, once a corner")
     parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     args = parser.parse_args()
     for path in (args.floorplan, args.placed, args.settings):
@@ -346,6 +369,10 @@ def main():
     check_scan(report, placed, settings)
     check_layers(report, placed, settings)
     check_thresholds(report, placed, settings)
+    if not args.loop:
+        report.item(False, "no loop report given")
+    for path in args.loop:
+        check_loop(report, path)
     report.stale_rows()
     print("check_floorplan: %d failed, %d open" % (report.failures, len(report.open_keys)))
     return 1 if report.failures else 0
