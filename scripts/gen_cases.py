@@ -26,6 +26,11 @@ EXPECT_ON_TIME = 8
 LONG_FILL_TOWERS = 372
 LONG_FILL_RECORDS = 4
 
+# EXPECT bits 15:8 name the sectors whose fill must stop at 384 pops with
+# entries still in the frontier queue when the sector's next fill starts.
+QUEUE_LEFT_SHIFT = 8
+FILL_POPS = 384
+
 
 def empty_grid():
     return [[0] * model.PHI_COLUMNS for _ in range(model.ETA_RINGS)]
@@ -283,12 +288,22 @@ def case_fill(rng):
 
     # event 2: a small cluster in sector 0 among towers of ET 1, below every
     # threshold, which no cluster may take
+    after_stop = empty_grid()
+    block(after_stop, range(64), range(-2, 10), 1)
+    block(after_stop, range(3, 6), range(3, 6), 200)
+    put(after_stop, 4, 4, 400, 3)
+    long_fills(after_stop, 2)
+    events.append((after_stop, make_config()))
+
+    # Event 3: a block seeded in its middle ring grows up and down at once, so
+    # sector 0 stops at 384 pops with entries queued that stay there until the
+    # next fill starts. Event 4 repeats event 2, whose small cluster takes
+    # those entries' towers unless the start clears the queue.
     grid = empty_grid()
-    block(grid, range(64), range(-2, 10), 1)
-    block(grid, range(3, 6), range(3, 6), 200)
-    put(grid, 4, 4, 400, 3)
-    long_fills(grid, 2)
-    events.append((grid, make_config()))
+    block(grid, range(9, 61), range(-2, 9), 5)
+    put(grid, 35, 3, 120, 6)
+    events.append((grid, make_config(), [0]))
+    events.append((after_stop, make_config()))
     return events
 
 
@@ -338,11 +353,95 @@ def config_words(settings, expect, total_e):
     return words
 
 
+# Frontier queue after a fill stopped at 384 pops
+
+def fill_stop(window, seed_class, grow_class):
+    """Copy of the fill engine's pop order in one window with fewer than 32 records.
+
+    Returns the pops of the fill and, for a fill stopped at 384 pops, the
+    entries in the frontier queue when the sector's next fill starts. An entry is a popped tower with the mask of its
+    neighbours that joined. While idle the queue still pops whenever the head
+    mask holds one bit, so such a stop leaves it empty by the next start.
+    """
+    steps = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
+    level = [[tower >> model.CLASS_SHIFT for tower in row] for row in window]
+    visited = [[False] * model.WINDOW_COLUMNS for _ in range(model.ETA_RINGS)]
+
+    def first_seed():
+        for eta in range(model.ETA_RINGS):
+            for column in range(model.WINDOW_COLUMNS):
+                if not visited[eta][column] and level[eta][column] >= seed_class:
+                    return eta, column
+        return None
+
+    def lowest(mask):
+        return mask & -mask
+
+    def neighbour(place, mask):
+        eta_step, column_step = steps[lowest(mask).bit_length() - 1]
+        return place[0] + eta_step, place[1] + column_step
+
+    queue = []
+    head, head_mask = None, 0
+    current = first_seed()
+    pops = 0
+    while current is not None:
+        eta, column = current
+        pops += 1
+        visited[eta][column] = True
+        grow = 0
+        for direction, (eta_step, column_step) in enumerate(steps):
+            near_eta, near_column = eta + eta_step, column + column_step
+            if (0 <= near_eta < model.ETA_RINGS and 0 <= near_column < model.WINDOW_COLUMNS
+                    and not visited[near_eta][near_column] and level[near_eta][near_column] >= grow_class):
+                grow |= 1 << direction
+                visited[near_eta][near_column] = True
+
+        # next pop, queue and head, as taken at the clock edge
+        head_last = head_mask != 0 and head_mask == lowest(head_mask)
+        front = queue[0] if queue else None
+        if head_mask:
+            next_current = neighbour(head, head_mask)
+        elif grow:
+            next_current = neighbour(current, grow)
+        else:
+            next_current = first_seed()
+        if head_mask and grow and not (head_last and front is None):
+            queue.append((current, grow))
+        if head_mask and not head_last:
+            head_mask &= ~lowest(head_mask)
+        elif head_mask and front is not None:
+            head, head_mask = queue.pop(0)
+        elif head_mask:
+            head, head_mask = current, grow
+        else:
+            head, head_mask = current, grow & ~lowest(grow)
+
+        if pops == FILL_POPS:
+            one_bit = head_mask != 0 and head_mask == lowest(head_mask)
+            return dict(pops=pops, at_start=0 if one_bit else len(queue))
+        current = next_current
+    return dict(pops=pops, at_start=0)
+
+
+def queue_left_bits(grid, settings, sectors, case_name, index):
+    bits = 0
+    for k in sectors:
+        window = model.sector_window(grid, k, settings["noise_thresholds"])
+        stop = fill_stop(window, settings["seed_class"], settings["grow_class"])
+        if stop["pops"] != FILL_POPS or stop["at_start"] == 0:
+            raise SystemExit(f"{case_name} event {index}: sector {k} must stop at {FILL_POPS} pops with its frontier "
+                             f"queue holding entries, but pops {stop['pops']}, entries at the next start "
+                             f"{stop['at_start']}")
+        bits |= 1 << (QUEUE_LEFT_SHIFT + k)
+    return bits
+
+
 def write_case(folder, events, n_jets):
     folder.mkdir(parents=True, exist_ok=True)
     event_lines, config_lines, jet_lines = [], [], []
     summary = []
-    for grid, settings in events:
+    for index, (grid, settings, *queue_left) in enumerate(events):
         result = model.event_jets(grid, settings, n_jets)
         long_fill = all(
             status["towers"] <= LONG_FILL_TOWERS and status["count"] <= LONG_FILL_RECORDS
@@ -353,6 +452,8 @@ def write_case(folder, events, n_jets):
             expect |= EXPECT_LIMIT
         if all(status["count"] <= LONG_FILL_RECORDS for status in result["sectors"]):
             expect |= EXPECT_ON_TIME
+        if queue_left:
+            expect |= queue_left_bits(grid, settings, queue_left[0], folder.name, index)
 
         event_lines += [f"{grid[eta][phi] & 0x3FFF:04x}" for eta in range(64) for phi in range(64)]
         config_lines += [f"{word:08x}" for word in config_words(settings, expect, result["total_e"])]
