@@ -287,8 +287,7 @@ The radius of each event is kept by parity, raised to 64 where it is lower,
 because association runs past the next event's first word.
 
 ``NOISE_THRESHOLD_g`` reads 0x02002002 after reset, the field defaults 2, 8
-and 32. The hex value 0x08020402 in the interface's table does not decode to
-these fields.
+and 32, as the register table in :doc:`interface` gives.
 
 Resets
 ------
