@@ -44,10 +44,10 @@ endmodule
 EOF
 sources=("$build/kit_cells.sv" "${sources[@]}")
 
-# build once
+# Build once, with the probes into the design that the sign-off's bench leaves out.
 echo "building the testbench with Verilator in $build/obj"
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -DJSU_TB_PROBES \
      --top-module jsu_tb -Mdir "$build/obj" -o jsu_tb -j "$jobs" "${sources[@]}" \
      > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
