@@ -6,7 +6,7 @@ FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS ?= 3
 FLAT_ESTIMATE ?= 0
 
-.PHONY: flat-timing targets
+.PHONY: flat-timing targets cell-kinds
 
 # Time both levels flat, a session for each corner and mode. FLAT_ESTIMATE=1 leaves out the top's SPEF,
 # so that the placed top (TOP_STAGE=3_place) can be timed, and marks every line of the summary as an estimate.
@@ -17,6 +17,11 @@ flat-timing:
 	  TOP_SPEF=$(if $(filter 1,$(FLAT_ESTIMATE)),,$(BUILD)/jsu_top/$(TOP_STAGE).spef) \
 	  PARTITION_NETLIST=$(BUILD)/jsu_sector/6_final.v PARTITION_SPEF=$(BUILD)/jsu_sector/6_final.spef \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl
+
+# placed cells of both levels by kind, and the pins that the hold buffers serve
+cell-kinds:
+	python3 scripts/cell_kinds.py $(BUILD)/jsu_sector/6_final.def
+	python3 scripts/cell_kinds.py $(BUILD)/jsu_top/$(TOP_STAGE).def
 
 # die aspect, channels, SLVT share, IR drop split and pass-through latency
 targets:
