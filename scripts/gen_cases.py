@@ -198,6 +198,41 @@ def case_physics(rng):
         put(grid, 50 + step, 30 - step, 900)
         put(grid, 50 + step, 29 - step, 700)
     events.append((grid, make_config()))
+
+    # 160 towers of ET 1023 in sector 0, so that e needs bit 17
+    grid = empty_grid()
+    block(grid, range(40, 60), range(8), 1023)
+    events.append((grid, make_config()))
+
+    # Each seed lies one ring after three grow towers and three rings after the last seed, so
+    # every seed is found as the first far seed of its ring and every grow ring joins from the
+    # ring after it
+    wide = make_config(jet_radius=4095)
+    for offset in range(3):
+        grid = empty_grid()
+        for k in range(8):
+            for index, ring in enumerate(range(offset, 63, 3)):
+                phi = 8 * k + 2 + (index + k + 2 * offset) % 4
+                block(grid, [ring], range(phi - 1, phi + 2), rng.randint(3, 7))
+                put(grid, ring + 1, phi, rng.randint(40, 300), rng.randint(0, 15))
+        events.append((grid, wide))
+
+    # Six jets of one small cluster each, whose planar flow divides by (a + b)^2 below 2^17, so
+    # that the last remainder bits of the division decide the result
+    small_jets = (
+        ((0, -1, 2), (0, 0, 11), (1, 0, 5)),
+        ((0, 0, 9), (0, 1, 4), (1, 0, 3), (1, 1, 3)),
+        ((-1, 1, 6), (0, 0, 8), (1, 0, 2)),
+        ((0, 0, 12), (0, 1, 7), (1, -1, 4)),
+        ((0, -1, 2), (0, 0, 8), (1, 1, 2)),
+        ((-1, 0, 2), (-1, 1, 3), (0, 0, 9)),
+    )
+    regions = ((1, 1), (1, 4), (4, 1), (4, 4), (6, 2), (6, 6))
+    grid = empty_grid()
+    for towers, (region_eta, region_phi) in zip(small_jets, regions):
+        for eta_step, phi_step, et in towers:
+            put(grid, 8 * region_eta + 4 + eta_step, 8 * region_phi + 3 + phi_step, et)
+    events.append((grid, make_config(jet_threshold=8)))
     return events
 
 
@@ -211,6 +246,16 @@ def case_isolated(rng):
                 phi = 8 * k + 2 + 2 * ((index + offset) % 2)
                 positions.append((eta, phi))
         events.append((single_towers(rng, positions), make_config()))
+
+    # Every third ring of the even or the odd sectors, alone in its window's ring, in a column
+    # that moves from ring to ring. JET_RADIUS 4095 lets each record reach a jet.
+    for parity in range(2):
+        for offset in range(3):
+            positions = []
+            for k in range(parity, 8, 2):
+                for index, eta in enumerate(range(offset, 64, 3)):
+                    positions.append((eta, 8 * k + (5 * index + 2 * k + offset) % 8))
+            events.append((single_towers(rng, positions), make_config(jet_radius=4095)))
     return events
 
 
@@ -223,6 +268,10 @@ def case_truncation(rng):
     grid = empty_grid()
     block(grid, range(10, 60), range(64), 50)
     events.append((grid, make_config()))
+
+    # 33 single towers a sector, so that the fill stops at the record limit with one seed left
+    positions = [(2 * (index // 2), 8 * k + 2 + 2 * (index % 2)) for k in range(8) for index in range(33)]
+    events.append((single_towers(rng, positions), make_config()))
     return events
 
 
