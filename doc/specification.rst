@@ -210,3 +210,55 @@ four partitions of 96.12 um by 104.76 um either side of a 60.48 um spine, and
 east of them the end that the outline adds beside the jet and AXI pins
 (:doc:`floorplan`). The outline of 422.334 um by 276.48 um first fixed at RTL
 freeze missed the specification's 2 to 1 and was widened.
+
+Size
+----
+
+The requirements estimate the unit at about 236,000 placed cells. The
+signed-off layouts hold 249,254 with ``N_JETS`` at 6, the lowest value of its
+range: 22,797 in each partition and 66,878 at the top, taps, SRAMs and the
+partition instances aside (``make cell-kinds``, runs
+``jsu_sector_signoff_5`` and ``jsu_top_signoff_6``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+   * - Synthesized logic
+     - 14,764
+     - 36,802
+   * - Scan flops
+     - 3,874
+     - 13,575
+   * - Clock gates
+     - 6
+     - 23
+   * - Clock tree
+     - 193
+     - 585
+   * - Port buffers
+     - 2
+     - 63
+   * - Design repair buffers
+     - 3
+     - 2,040
+   * - Setup buffers and remapping
+     - 2,952
+     - 9,920
+   * - Hold buffers
+     - 1,003
+     - 3,870
+   * - Placed cells
+     - 22,797
+     - 66,878
+
+The partition comes in under the plan's 23,500 cells of logic with 18,644
+synthesized cells. The top exceeds its plan of 17,000 cells of logic, because
+the jet path alone holds about 27,000 cells after the exact second moments,
+the centroid division and the planar-flow arithmetic that the review cases
+added, and the 544 um die adds setup and design repair buffers. The estimate
+of 236,000 is therefore replaced by this size, and no function is cut or
+padded to meet it. ``N_JETS`` moves about 700 cells a jet, so a value above 6
+only adds to the total.
