@@ -441,21 +441,19 @@ two 0.608 um straps a net drop 1.026% on VDD and 0.782% on VSS
 bump field is centred on the wider die and its pads stand at other places over
 the partitions. VSS then keeps only 0.07 points of the 1.2%.
 
-The supply enters through VDD and VSS micro-bumps of 16 um. The drop analysis
-draws each partition's current at the middle of its M6 supply pins, on the
-partition's centre line, so the bump field repeats over every partition
-column: five bump columns a 108 um column, 21.6 um apart, with rows 20 um
-apart, and the net of a bump follows the parity of its row and of its column
-within the partition column. The columns stand 0.75 um east of the partitions'
-centre lines, the least shift that puts three straps of each net under every
-bump. Each bump is modelled as four feed points on every M9 strap of its net
-that lies under it. ``make bumps`` writes them with ``scripts/bumps.py`` into
-``flow/jsu_top/bumps.toml``, which the sign-off configuration includes. The
-script fails if a bump has no strap under it or if the partition columns stand
-at uneven pitches. For the floorplan above it lays 159 VDD and 153 VSS bumps,
-with 1,908 and 1,836 feed points. The chessboard on a 20 um grid that came
-before (176 and 175 bumps) stood at a different phase over each column, and
-its VSS drop reached 1.128% at the north row (``runs/jsu_top_signoff_6.rst``).
+The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
+for each net, the two nets interleaved on a 20 um grid like a chessboard. For
+the drop analysis each bump is modelled as four feed points on every M9 strap
+of its net that lies under it. ``make bumps`` writes them with
+``scripts/bumps.py`` into ``flow/jsu_top/bumps.toml``, which the sign-off
+configuration includes. The script fails if a bump has no strap under it. For
+the floorplan above it lays 176 VDD and 175 VSS bumps, with 1,872 and 1,860
+feed points.
+
+A field that repeats over every partition column (five bump columns a 108 um
+column, 0.75 um east of each partition's centre line) was tried for the VSS
+drop. It lowered VDD from 0.879% to 0.674% but raised VSS from 1.127% to
+1.141%, so the chessboard stays (``runs/jsu_top_signoff_6.rst``).
 
 Scan
 ----

@@ -30,64 +30,25 @@ def read_def(path):
     return die, straps
 
 
-def read_columns(path, lef_path, cell):
-    """Return the x centres of the partition columns and their pitch, from the DEF and the partition's LEF."""
-    with open(lef_path) as handle:
-        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read(), re.M)
-    if not size:
-        sys.exit("bumps: %s has no SIZE" % lef_path)
-    with open(path) as handle:
-        text = handle.read()
-    scale = 1.0 / int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    origins = sorted({int(x) * scale for x in re.findall(r"^\s*- \S+ %s \+ \w+ \( (-?\d+) -?\d+ \)" % cell, text, re.M)})
-    if len(origins) < 2:
-        sys.exit("bumps: %d columns of %s in %s, two or more wanted" % (len(origins), cell, path))
-    steps = {round(b - a, 3) for a, b in zip(origins, origins[1:])}
-    if len(steps) != 1:
-        sys.exit("bumps: the columns of %s stand at uneven pitches %s" % (cell, sorted(steps)))
-    return [x + float(size.group(1)) / 2 for x in origins], steps.pop()
-
-
-def strap_counts(straps, x, y):
-    """Count the straps of each rail under a pad at x, y."""
-    return {net: len([strap for strap in straps.get(net, []) if abs(strap[0] - x) <= (PAD - strap[1]) / 2
-                      and strap[2] <= y - PAD / 2 and y + PAD / 2 <= strap[3]]) for net in ("VDD", "VSS")}
-
-
-def pads(field, centres, pitch, straps):
-    """Lay the pads out with a column near every partition's centre line and the same pattern over every column.
-
-    The partitions draw their current at the middle of their supply pins, on their centre lines. Each partition
-    column holds a whole number of pad columns, and the rail of a pad follows the parity of its row and of its
-    column within the partition column, so every partition sees the same pads. The columns are shifted off the
-    centre line by the least amount that puts as many straps of each rail under every pad."""
-    per_column = max(1, round(pitch / (PITCH / 2)))
-    step_x = pitch / per_column
-    step_y = PITCH / 2
+def pads(field):
+    """Lay the pads out on a 20 um grid, centred on the field, VDD and VSS alternating like a chessboard."""
+    width = field[2] - field[0]
     height = field[3] - field[1]
-    rows = int((height - PAD) // step_y) + 1
-    y0 = field[1] + (height - (rows - 1) * step_y) / 2
-    middle = y0 + (rows // 2) * step_y
-    shifts = sorted((0.05 * k for k in range(-int(step_x * 10), int(step_x * 10) + 1)), key=abs)
-    best = max(shifts, key=lambda shift: min(strap_counts(straps, centres[0] + shift, middle).values()))
-    first_x = centres[0] + best
-    first = -int((first_x - field[0] - PAD / 2) // step_x)
-    last = int((field[2] - PAD / 2 - first_x) // step_x)
-    for column in range(first, last + 1):
-        x = first_x + column * step_x
+    step = PITCH / 2
+    columns = int((width - PAD) // step) + 1
+    rows = int((height - PAD) // step) + 1
+    x0 = field[0] + (width - (columns - 1) * step) / 2
+    y0 = field[1] + (height - (rows - 1) * step) / 2
+    for column in range(columns):
         for row in range(rows):
-            net = "VDD" if ((column % per_column) + row) % 2 == 0 else "VSS"
-            yield net, x, y0 + row * step_y
-    print("bumps: %d pad columns a partition column, %.2f um apart, shifted %.2f um off its centre line"
-          % (per_column, step_x, best))
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            yield net, x0 + column * step, y0 + row * step
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="floorplan DEF with the supply straps")
-    parser.add_argument("lef_file", help="the partition's abstract")
     parser.add_argument("output", help="TOML file for the sign-off configuration")
-    parser.add_argument("--cell", default="jsu_sector", help="the partition's cell")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file)
@@ -102,8 +63,7 @@ def main():
     points = {"VDD": [], "VSS": []}
     counts = {"VDD": 0, "VSS": 0}
     bare = []
-    centres, pitch = read_columns(args.def_file, args.lef_file, args.cell)
-    for net, x, y in pads(field, centres, pitch, straps):
+    for net, x, y in pads(field):
         counts[net] += 1
         under = [strap for strap in straps.get(net, [])
                  if abs(strap[0] - x) <= (PAD - strap[1]) / 2 and strap[2] <= y - PAD / 2 and y + PAD / 2 <= strap[3]]
@@ -121,9 +81,8 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.write("# Bump feed points of jsu_top, written by scripts/bumps.py from %s\n" % args.def_file)
-        handle.write("# %g um pads in columns that repeat over every partition column (%g um), %g um apart in y,\n"
-                     % (PAD, pitch, PITCH / 2))
-        handle.write("# each fed at four points on every %s strap under it\n\n" % LAYER)
+        handle.write("# %g um pads on a %g um pitch for each rail, each fed at four points on every %s strap under it\n\n"
+                     % (PAD, PITCH, LAYER))
         handle.write("[power]\n")
         for net in ("VDD", "VSS"):
             handle.write("sources.%s = [\n" % net)
