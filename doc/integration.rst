@@ -7,7 +7,7 @@ straps, which the chip's bumps feed from above. Each of its four edges faces
 one neighbour. ``make handoff`` collects the views below from the routed
 databases into ``build/handoff``, together with a ``SHA256SUMS`` file that
 names the commit they were built from. The figures on this page come from the
-layouts of ``runs/jsu_top_signoff_5.rst`` and ``runs/jsu_sector_signoff_4.rst``.
+layouts of ``runs/jsu_top_signoff_6.rst`` and ``runs/jsu_sector_signoff_5.rst``.
 
 Views
 -----
@@ -98,11 +98,11 @@ timing views include:
      - SS (ps)
      - FF (ps)
    * - ``clk``, register mean
-     - 368.1 (357.9 to 375.7)
-     - 228.0 (216.5 to 240.2)
+     - 408.8 (400.5 to 424.3)
+     - 231.3 (222.1 to 246.1)
    * - ``axi_clk``, register mean
-     - 354.4
-     - 208.0
+     - 402.5
+     - 217.9
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted at any time.
 Each is released through its own synchronizers, so you need not align the
@@ -146,11 +146,33 @@ The supply enters through VDD and VSS micro-bumps, 16 um square on a 40 um
 pitch for each net, the two nets interleaved on a 20 um grid like a
 chessboard over the whole core. The drop analysis assumes 176 VDD and 175
 VSS bumps placed so (``flow/jsu_top/bumps.toml``), each over the M9 straps of
-its net. With them the block drops 1.128% of the supply at most (VSS), of the
+its net. With them the block drops 1.127% of the supply at most (VSS), of the
 1.2% that the top is given, and each partition 0.586% of its 0.8%. A chip
 that feeds the block at other places must repeat the drop analysis. The
-block draws 421.9 mW at TT on the sustained workload, of which the SRAM
+block draws 421.1 mW at TT on the sustained workload, of which the SRAM
 figures are estimates.
+
+Timing views and flat timing
+----------------------------
+
+The top is signed off on the partition's timing views, written from the
+routed partition one corner a session, and ``make flat-timing`` times both
+netlists together with each level's SPEF from the flow. The two agree to
+within the extraction. On the layouts of ``runs/jsu_top_signoff_5.rst``, flat
+timing read +33.2 ps of setup at SS and +10.2 ps of hold at FF, against +41.4
+ps and +9.5 ps at the top's sign-off. The worst setup path was the same top
+path in both (``u_jet_path.u_assoc.d4_phi_base[3][0]`` to ``a1_hit[3]``), 8.2
+ps slower flat because every stage of it read a few tenths of a picosecond
+slower on the flow's SPEF than on the sign-off's own extraction. The same
+flat script on the sign-off's SPEF of both levels gave +41.4 ps on that path
+and +40.4 ps in a partition (``u_moment_acc.c_first`` to ``sum_sxy[25]``),
+exactly the top's and the partition's own sign-off figures, and +9.5 ps of
+hold at FF, the top's own. The views and budgets are therefore not
+optimistic, and no path passes its budgets and fails flat. On the present
+layouts flat timing reads +17.8 ps of setup at SS (``u_jet_path.u_final.op_energy[3]``
+to ``moment_high[30]``) and +11.3 ps of hold at FF on the flow's SPEF, and
++27.2 ps of setup on the same path on the sign-off's SPEF, against +27.2 ps
+at the top's sign-off.
 
 Rebuilding
 ----------

@@ -191,6 +191,16 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged
      - 3,374
      - 24,217
+   * - `jsu_sector_signoff_5 <jsu_sector_signoff_5.rst>`_
+     - jsu_sector
+     - whole sign-off run (pass)
+     - +40.3
+     - 0
+     - +10.8
+     - 0
+     - 0 judged
+     - 3,265
+     - 22,797
    * - `jsu_top_signoff_5 <jsu_top_signoff_5.rst>`_
      - jsu_top
      - whole sign-off run (pass), 2:1 die
@@ -201,3 +211,13 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged
      - 10,427
      - 67,809
+   * - `jsu_top_signoff_6 <jsu_top_signoff_6.rst>`_
+     - jsu_top
+     - whole sign-off run (pass), chains by clock gate
+     - +27.2
+     - 0
+     - +11.3
+     - 0
+     - 0 judged
+     - 10,164
+     - 66,878
