@@ -73,5 +73,10 @@ for cell in merged.each_cell():
 if faults:
     print(f"merge: {faults} faults, no GDS written")
     sys.exit(1)
-merged.write(out)
+
+# Write zero time stamps, so that two builds of one layout give the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"merge: wrote {out} with {merged.cells()} cells")
