@@ -99,13 +99,14 @@ ci:
 ci-steps: ci-function place check equiv early
 
 # every check of both levels
-# Both levels to GDS, the sign-off command on each, then the project's own scripts and the hand-off views. Every
-# step runs, and the target fails at the end if any of them failed.
-signoff: final views final-top
+# Both levels to GDS and the hand-off views, the sign-off command on each as for a release, then the project's own
+# scripts. Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_FLAGS ?= --release
+signoff: final views final-top handoff
 	@failed=""; \
-	$(SIGNOFF) run signoff/jsu_sector.toml -j 4 || failed="$$failed jsu_sector"; \
-	$(SIGNOFF) run signoff/jsu_top.toml -j 4 || failed="$$failed jsu_top"; \
-	for step in check scan-sim reset-sim flat-timing targets handoff; do \
+	$(SIGNOFF) run signoff/jsu_sector.toml -j 4 $(SIGNOFF_FLAGS) || failed="$$failed jsu_sector"; \
+	$(SIGNOFF) run signoff/jsu_top.toml -j 4 $(SIGNOFF_FLAGS) || failed="$$failed jsu_top"; \
+	for step in check scan-sim reset-sim flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -36,3 +36,16 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# committed hand-off views, equal to the ones just built by make handoff
+[[rebuilt]]
+committed = "handoff/jsu_sector/*.lef"
+built = "build/handoff/jsu_sector/*.lef"
+
+[[rebuilt]]
+committed = "handoff/jsu_sector/*.lib"
+built = "build/handoff/jsu_sector/*.lib"
+
+[[rebuilt]]
+committed = "handoff/jsu_sector/*.sdc"
+built = "build/handoff/jsu_sector/*.sdc"

@@ -111,3 +111,20 @@ names = ["s_axi_wstrb", "s_axi_wdata[30]", "s_axi_wdata[31]",
   "tower_data[494]", "tower_data[495]", "tower_data[510]", "tower_data[511]",
 ]
 reason = "wstrb is ignored because every write writes the whole register, no register has bits 31 and 30, and bits 15:14 of each tower word are ignored at the pins because the unit writes the noise class there"
+
+# committed hand-off views and pin orders, equal to the ones just built by make handoff
+[[rebuilt]]
+committed = "handoff/jsu_top/*.lef"
+built = "build/handoff/jsu_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/jsu_top/*.lib"
+built = "build/handoff/jsu_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/jsu_top/*.sdc"
+built = "build/handoff/jsu_top/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pins/*.csv"
+built = "build/handoff/pins/*.csv"
