@@ -13,7 +13,7 @@ LAYOUT = THREADS=$(LAYOUT_THREADS) laypnr -threads $(LAYOUT_THREADS) -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # synthesis
-$(BUILD)/%/synth/synth.v: $$(RTL_FILES_$$*) $(CONSTRAINTS_$$*) tools/synth.tcl flow/libraries.tcl flow/%/settings.tcl
+$(BUILD)/%/synth/synth.v: $$(RTL_FILES_$$*) $$(CONSTRAINTS_$$*) tools/synth.tcl flow/libraries.tcl flow/%/settings.tcl
 	@mkdir -p $(@D)
 	@echo "synth: $* from $(words $(RTL_FILES_$*)) RTL files"
 	BLOCK=$* RTL_FILES="$(RTL_FILES_$*)" SDC_FILE=constraints/$*.func.sdc OUT_DIR=$(@D) \
