@@ -318,6 +318,159 @@ foreach {side label} {max setup min hold} {
   }
 }
 
+# Partition port groups at every instance, against the budget set. The set gives the outside a share of the
+# period on each group of ports, counted from the mean clock arrival at the partition's registers, and nothing on
+# hold. The margin is what the flat layout leaves of that budget: launch at the late and capture at the early mean
+# on setup, the other way round on hold, with the uncertainties that the constraints set.
+set handle [open constraints/jsu_sector.budget.sdc]
+set text [read $handle]
+close $handle
+if {![regexp -line {^set outside_share \[dict create ([^\]]*)\]$} $text -> pairs]} {
+  stop "constraints/jsu_sector.budget.sdc sets no outside_share"
+}
+set shares [dict create {*}$pairs]
+set period [get_property [get_clocks clk] period]
+set setup_uncertainty 30.0
+set hold_uncertainty 8.0
+proc port_group {name direction} {
+  set base [regsub {\[\d+\]$} $name {}]
+  switch -glob -- $base {
+    tower_* { return tower }
+    cfg_* { return cfg }
+    cluster_ready { return cluster_ready }
+    cluster_* { return cluster }
+    rst_n { return reset }
+    scan_* { return "scan_$direction" }
+  }
+  return ""
+}
+proc pin_arrival {pin side} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+  if {$path eq "" || $path eq "NULL"} {
+    return ""
+  }
+  set value [$path arrival]
+  if {abs($value) > 1e-3} {
+    return ""
+  }
+  sta::time_sta_ui $value
+}
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {$value eq "" || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set instance [lindex [split [get_full_name $pin] /] 0]
+  if {$instance in $partitions} {
+    dict lappend clock_pins $instance $pin
+  }
+}
+set rows {}
+foreach instance $partitions {
+  set late {}
+  set early {}
+  foreach pin [dict get $clock_pins $instance] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path ne "" && $path ne "NULL"} {
+        lappend [expr {$side eq "max" ? "late" : "early"}] [sta::time_sta_ui [$path arrival]]
+      }
+    }
+  }
+  if {![llength $late] || ![llength $early]} {
+    stop "no clock arrival at the registers of $instance"
+  }
+  set late [mean $late]
+  set early [mean $early]
+
+  # Collect, for each group, the worst slack and margin of its ports' pins inside the instance.
+  set groups [dict create]
+  foreach port [get_pins -of_objects [get_cells $instance]] {
+    set name [string range [get_full_name $port] [string length "$instance/"] end]
+    set direction [get_property $port direction]
+    set group [port_group $name [expr {$direction eq "input" ? "in" : "out"}]]
+    if {$group eq ""} continue
+    set inside {}
+    set iterator [$port connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_leaf] && [string first "$instance/" [get_full_name $other]] == 0
+          && (($direction eq "input" && [$other is_load]) || ($direction eq "output" && [$other is_driver]))} {
+        lappend inside $other
+      }
+    }
+    $iterator finish
+    if {![llength $inside]} {
+      stop "$instance/$name reaches no cell inside the instance"
+    }
+    set budget [expr {[dict get $shares [regsub {_(in|out)$} $group {}]] * $period}]
+    foreach pin $inside {
+      set figures [dict create]
+      set setup [pin_slack $pin max]
+      set hold [pin_slack $pin min]
+      set latest [pin_arrival $pin max]
+      set earliest [pin_arrival $pin min]
+      dict set figures setup $setup
+      dict set figures hold $hold
+      if {$direction eq "input"} {
+        if {$latest ne ""} {
+          dict set figures setup_margin [expr {$late + $budget - $latest}]
+        }
+        if {$earliest ne ""} {
+          dict set figures hold_margin [expr {$earliest - $early}]
+        }
+      } else {
+        # The required times at the driver follow from its worst arrival and slack.
+        if {$latest ne "" && $setup ne ""} {
+          dict set figures setup_margin [expr {$latest + $setup - ($period + $early - $budget - $setup_uncertainty)}]
+        }
+        if {$earliest ne "" && $hold ne ""} {
+          dict set figures hold_margin [expr {$late + $hold_uncertainty - ($earliest - $hold)}]
+        }
+      }
+      dict for {figure value} $figures {
+        if {$value eq ""} continue
+        if {![dict exists $groups $group $figure] || $value < [dict get $groups $group $figure]} {
+          dict set groups $group $figure $value
+        }
+      }
+    }
+    dict set groups $group ports [expr {[dict exists $groups $group ports] ? [dict get $groups $group ports] + 1 : 1}]
+  }
+  dict for {group figures} $groups {
+    set line [list $instance $group [dict get $figures ports] [format %.1f $late] [format %.1f $early]]
+    foreach figure {setup setup_margin hold hold_margin} {
+      lappend line [expr {[dict exists $figures $figure] ? [format %+.1f [dict get $figures $figure]] : "-"}]
+    }
+    lappend rows $line
+  }
+}
+set handle [open $prefix.budget.txt w]
+puts $handle [format "# %s: budgets outside the partition of a %.1f ps period: %s" $session $period \
+  [join [lmap {group share} $shares { format "%s %.1f ps" $group [expr {$share * $period}] }] ", "]]
+puts $handle [format "%-11s %-13s %5s %9s %9s %9s %12s %9s %12s" instance group ports late_clk early_clk setup \
+  setup_margin hold hold_margin]
+set over 0
+foreach row [lsort -index 1 [lsort -index 0 $rows]] {
+  puts $handle [format "%-11s %-13s %5s %9s %9s %9s %12s %9s %12s" {*}$row]
+  foreach margin [list [lindex $row 6] [lindex $row 8]] {
+    if {$margin ne "-" && $margin < 0} {
+      incr over
+    }
+  }
+}
+close $handle
+puts "flat: $session: [llength $rows] port groups at [llength $partitions] instances, $over margins below the budget, in $prefix.budget.txt"
+
 set handle [open $prefix.result w]
 puts $handle [format "%-6s %-6s %+9.1f %10.1f %+9.1f %10.1f %8d %8d %13d%s" $corner $mode $setup_wns $setup_tns \
   $hold_wns $hold_tns $setup_failing $hold_failing $loose [expr {$estimate ? "  estimate: no top SPEF, ideal inputs" : ""}]]

@@ -29,13 +29,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# The budget set: 30% of the period outside the partition, on every port at all eight placements
+# The budget set, at all eight placements: 30% of the period outside the partition, and more on the ports whose
+# wires cross the top to the collector or from the west edge
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+[[timing.port]]
+name = "cluster_ready"
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "cluster_*"
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
 
 # committed hand-off views, equal to the ones just built by make handoff
 [[rebuilt]]
