@@ -106,7 +106,7 @@ signoff: final views final-top handoff
 	@failed=""; \
 	$(SIGNOFF) run signoff/jsu_sector.toml -j 4 $(SIGNOFF_FLAGS) || failed="$$failed jsu_sector"; \
 	$(SIGNOFF) run signoff/jsu_top.toml -j 4 $(SIGNOFF_FLAGS) || failed="$$failed jsu_top"; \
-	for step in check scan-sim reset-sim flat-timing targets; do \
+	for step in check scan-sim reset-sim flat-timing budget-table targets; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -6,7 +6,7 @@ FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS ?= 3
 FLAT_ESTIMATE ?= 0
 
-.PHONY: flat-timing targets cell-kinds
+.PHONY: flat-timing budget-table targets cell-kinds
 
 # Time both levels flat, a session for each corner and mode. FLAT_ESTIMATE=1 leaves out the top's SPEF,
 # so that the placed top (TOP_STAGE=3_place) can be timed, and marks every line of the summary as an estimate.
@@ -17,6 +17,10 @@ flat-timing:
 	  TOP_SPEF=$(if $(filter 1,$(FLAT_ESTIMATE)),,$(BUILD)/jsu_top/$(TOP_STAGE).spef) \
 	  PARTITION_NETLIST=$(BUILD)/jsu_sector/6_final.v PARTITION_SPEF=$(BUILD)/jsu_sector/6_final.spef \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl
+
+# the partitions' budget set against flat timing, worst over the eight instances; fails on a margin below 0
+budget-table:
+	python3 scripts/budget_table.py $(FLAT_DIR)
 
 # placed cells of both levels by kind, and the pins that the hold buffers serve
 cell-kinds:
