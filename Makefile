@@ -102,10 +102,11 @@ ci-steps: ci-function place check equiv early
 # Both levels to GDS and the hand-off views, the sign-off command on each as for a release, then the project's own
 # scripts. Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 4
 signoff: final views final-top handoff
 	@failed=""; \
-	$(SIGNOFF) run signoff/jsu_sector.toml -j 4 $(SIGNOFF_FLAGS) || failed="$$failed jsu_sector"; \
-	$(SIGNOFF) run signoff/jsu_top.toml -j 4 $(SIGNOFF_FLAGS) || failed="$$failed jsu_top"; \
+	$(SIGNOFF) run signoff/jsu_sector.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed jsu_sector"; \
+	$(SIGNOFF) run signoff/jsu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed jsu_top"; \
 	for step in check scan-sim reset-sim flat-timing budget-table targets; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -215,10 +215,10 @@ Size
 ----
 
 The requirements estimate the unit at about 236,000 placed cells. The
-signed-off layouts hold 249,254 with ``N_JETS`` at 6, the lowest value of its
-range: 22,797 in each partition and 66,878 at the top, taps, SRAMs and the
-partition instances aside (``make cell-kinds``, runs
-``jsu_sector_signoff_5`` and ``jsu_top_signoff_6``).
+signed-off layouts of release 1.0 hold 249,432 with ``N_JETS`` at 6, the lowest
+value of its range: 22,618 in each partition and 68,488 at the top, taps,
+SRAMs and the partition instances aside (``make cell-kinds``, runs
+``jsu_sector_signoff_6`` and ``jsu_top_signoff_7``).
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +227,8 @@ partition instances aside (``make cell-kinds``, runs
      - Partition
      - Top
    * - Synthesized logic
-     - 14,764
-     - 36,802
+     - 14,937
+     - 36,711
    * - Scan flops
      - 3,874
      - 13,575
@@ -236,25 +236,25 @@ partition instances aside (``make cell-kinds``, runs
      - 6
      - 23
    * - Clock tree
-     - 193
-     - 585
+     - 181
+     - 653
    * - Port buffers
      - 2
      - 63
    * - Design repair buffers
-     - 3
-     - 2,040
+     - 1
+     - 3,562
    * - Setup buffers and remapping
-     - 2,952
-     - 9,920
+     - 2,386
+     - 10,446
    * - Hold buffers
-     - 1,003
-     - 3,870
+     - 1,231
+     - 3,455
    * - Placed cells
-     - 22,797
-     - 66,878
+     - 22,618
+     - 68,488
 
-The partition comes in under the plan's 23,500 cells of logic with 18,644
+The partition comes in under the plan's 23,500 cells of logic with 18,817
 synthesized cells. The top exceeds its plan of 17,000 cells of logic, because
 the jet path alone holds about 27,000 cells after the exact second moments,
 the centroid division and the planar-flow arithmetic that the review cases

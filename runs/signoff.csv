@@ -2,31 +2,31 @@ name,figure,value
 jsu_sector,bench_dropped_records,0
 jsu_sector,bench_event_interval_cycles,432
 jsu_sector,bench_latency_cycles,197
-jsu_sector,cell_area_um2,3265.26
+jsu_sector,cell_area_um2,3256.06
 jsu_sector,core_area_um2,7512.78
 jsu_sector,die_area_um2,10069.5
 jsu_sector,excepted_endpoints,0
 jsu_sector,exceptions,2
-jsu_sector,hold_slack_ns,0.010773
+jsu_sector,hold_slack_ns,0.014181
 jsu_sector,period_ns,1.0396
-jsu_sector,power_mw,49.8202
-jsu_sector,setup_slack_ns,0.040309
-jsu_sector,synth_cells,18957
+jsu_sector,power_mw,49.8434
+jsu_sector,setup_slack_ns,0.029846
+jsu_sector,synth_cells,18921
 jsu_sector,timed_endpoints,16950
-jsu_sector,wire_length_um,182492
+jsu_sector,wire_length_um,179569
 jsu_top,bench_dropped_records,0
 jsu_top,bench_event_interval_cycles,432
 jsu_top,bench_latency_cycles,197
-jsu_top,cell_area_um2,10163.8
+jsu_top,cell_area_um2,10345.5
 jsu_top,core_area_um2,146383
 jsu_top,die_area_um2,148142
 jsu_top,excepted_endpoints,24
 jsu_top,exceptions,6
-jsu_top,hold_slack_ns,0.01135
+jsu_top,hold_slack_ns,0.010982
 jsu_top,max_delays_ns,11.0396
 jsu_top,period_ns,1.0396
-jsu_top,power_mw,421.075
-jsu_top,setup_slack_ns,0.027227
+jsu_top,power_mw,421.834
+jsu_top,setup_slack_ns,0.017239
 jsu_top,synth_cells,51404
 jsu_top,timed_endpoints,56818
-jsu_top,wire_length_um,712588
+jsu_top,wire_length_um,720621
