@@ -3,21 +3,26 @@ Integration
 
 ``jsu_top`` is handed to chip integration as a hard block of 544.32 um by
 272.16 um. It routes signals up to M7 and carries its supply on M8 and M9
-straps, which the chip's bumps feed from above. Each of its four edges faces
-one neighbour. ``make handoff`` collects the views below from the routed
-databases into ``build/handoff``, together with a ``SHA256SUMS`` file that
-names the commit they were built from. The figures on this page come from the
-layouts of ``runs/jsu_top_signoff_6.rst`` and ``runs/jsu_sector_signoff_5.rst``.
+straps, which the chip's bumps feed from above. Each of its edges faces one
+neighbour. This page tells you how to place, power, clock, test and time it.
+Its figures come from release 1.0 (``runs/release_1_0.rst``), whose layouts
+are those of ``runs/jsu_sector_signoff_6.rst`` and ``runs/jsu_top_signoff_7.rst``.
 
 Views
 -----
+
+The text views are committed in ``handoff/``. ``make handoff`` builds them
+again, with the GDS, netlists and SPEF, into ``build/handoff`` and writes a
+``SHA256SUMS`` file that names the commit. Two builds of one commit give the
+same sums, because the GDS streams carry no time stamps. Every whole sign-off
+run holds the committed views equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``jsu_top/jsu_top.gds``
+   * - ``jsu_top/jsu_top.gds`` (build)
      - Layout of the top with the eight partitions merged in
    * - ``jsu_top/jsu_top.lef``
      - Abstract: outline, signal pins and the M9 supply pins, with every
@@ -26,95 +31,180 @@ Views
      - Timing views, one session a corner, from the routed SPEF and the
        functional constraints without driving cells, with ``scan_en`` left
        free so that the shift paths are in them
-   * - ``jsu_top/jsu_top.v``, ``jsu_top/jsu_top.spef``
+   * - ``jsu_top/jsu_top.v``, ``jsu_top/jsu_top.spef`` (build)
      - Routed netlist, with the partitions as instances of ``jsu_sector``,
        and its parasitics
    * - ``jsu_top/jsu_top.func.sdc``, ``jsu_top/jsu_top.shift.sdc``
-     - Constraints of each mode as sign-off times them, written with the
-       budgets as numbers
+     - Constraints of each mode as sign-off times them, with the budgets as
+       numbers
    * - ``jsu_sector/*``
-     - The same views of the partition, which the top's netlist and GDS need
-   * - ``pins/west.csv``, ``east.csv``, ``south.csv``, ``north.csv``
-     - Pin order of each edge: name, direction, layer and centre
+     - The same views of the partition, which the top's netlist, GDS and
+       timing need
+   * - ``pins/*.csv``
+     - Pin order for each neighbour (below)
 
-The SRAM views of the kit are typical only, so every timing figure that
-involves an SRAM is an estimate. The kit has no layout for
-``fakeregfile_128x64`` and ``fakeram7_64x256``, so both stand in the GDS as
-empty cells of their names, which the chip's own SRAM layout must replace.
+The kit has no layout for ``fakeregfile_128x64`` and ``fakeram7_64x256``, so
+the 56 SRAMs (48 and 8) stand in the GDS as empty cells of those names. You
+must replace them with the chip's own SRAM layouts of the same outline and
+pins, and time the block again with their Liberty, because the kit's SRAM
+views are typical only and every timing figure that involves an SRAM is an
+estimate.
 
 Pins
 ----
 
-West and east pins are listed from south to north, south and north pins from
-west to east. Pins on an edge alternate between two layers.
+``scripts/pin_order.py`` writes one file a neighbour from the routed DEF and
+netlist. Each row gives the edge, the order along it, the pin's name,
+direction and layer, its centre, and its offset from the south end of a west
+or east edge or from the west end of a south or north edge. The script stops
+on a pin that lies off its neighbour's edge or that the netlist does not
+declare. Pins on an edge alternate between two layers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - File
      - Neighbour
      - Ports
-     - Layers
+     - Edge and layers
      - Span (um)
-   * - West
+   * - ``link_receivers.csv``
      - Link receivers
-     - ``tower_data[511:0]``, ``tower_valid``, ``tower_first``, ``rst_n``,
-       ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]`` (540 pins)
-     - M4, M6
-     - y 111.23 to 160.85
-   * - East
-     - Global decision block and the AXI4-Lite master
-     - ``jet_*``, ``s_axi_*``, ``axi_rst_n`` (174 pins)
-     - M4, M6
-     - y 124.96 to 147.09
-   * - South
-     - Track correlator, and the clock source
-     - ``trk_in_*`` (257 pins), ``clk`` and ``axi_clk``
-     - M5, M7
-     - x 314.32 to 323.96 (track bus), x 210.83 and 211.47 (clocks)
-   * - North
+     - ``tower_data[511:0]``, ``tower_valid``, ``tower_first`` (514 pins)
+     - West, M4 and M6
+     - y 111.23 to 158.93
+   * - ``global_decision.csv``
      - Global decision block
-     - ``trk_out_*`` (257 pins)
-     - M5, M7
+     - ``jet_*`` (67 pins) and ``trk_out_*`` (257 pins)
+     - East, M4 and M6; north, M5 and M7
+     - y 124.96 to 133.40; x 314.32 to 323.96
+   * - ``track_correlator.csv``
+     - Track correlator
+     - ``trk_in_*`` (257 pins)
+     - South, M5 and M7
      - x 314.32 to 323.96
+   * - ``axi_master.csv``
+     - AXI4-Lite master
+     - ``s_axi_*`` (106 pins)
+     - East, M4 and M6
+     - y 133.52 to 146.94
+   * - ``chip_control.csv``
+     - Clock, reset and test control
+     - ``clk`` and ``axi_clk``; ``rst_n``, ``scan_en``, ``scan_in[11:0]``,
+       ``scan_out[11:0]``; ``axi_rst_n``
+     - South, M7; west, M4 and M6; east, M6
+     - x 210.83 and 211.47; y 158.51 to 160.85; y 147.09
 
 ``tower_data`` carries link k on bits 64k+63 to 64k. The track bus keeps the
 same bit order on the south and north edges, so the correlator and the
 decision block can stack over it without crossing.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` runs at 1039.6 ps. ``axi_clk`` must be ``clk`` divided by two, with
-its rising edges aligned to those of ``clk`` at the pins, because every
-crossing between them is timed as a synchronous path of one core period.
-Inside the block the trees add the following insertion delays, which the
-timing views include:
+``clk`` runs at 1039.6 ps (961.9 MHz). ``axi_clk`` must be ``clk`` divided by
+two outside the block, with its rising edges aligned to those of ``clk`` at
+the pins, because every crossing between them is timed as a synchronous path
+of one core period (``related_clocks`` in the top's sign-off). Generate it
+from the same source as ``clk``, for example with a flop that toggles on
+``clk``, and balance the two pins to each other. Both pins stand side by side
+on the south edge. Inside the block the trees add the following insertion
+delays, the mean clock arrival at the registers in the top's sign-off
+(``runs/jsu_top_signoff_7.rst``), which the timing views include:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - SS (ps)
+     - TT (ps)
      - FF (ps)
-   * - ``clk``, register mean
-     - 408.8 (400.5 to 424.3)
-     - 231.3 (222.1 to 246.1)
-   * - ``axi_clk``, register mean
-     - 402.5
-     - 217.9
+   * - ``clk``
+     - 401.4
+     - 292.6
+     - 230.1
+   * - ``axi_clk``
+     - 394.1
+     - 284.5
+     - 221.0
 
-``rst_n`` and ``axi_rst_n`` are active low and may be asserted at any time.
-Each is released through its own synchronizers, so you need not align the
-release to a clock. What each reset does, and the first cycle in which each
-port accepts a transfer afterwards, is in :doc:`interface`.
+The skew between the ``clk`` registers is 21.2 ps at SS, and the port
+registers lie within 6.6 ps of the mean at every corner.
 
-Timing budgets
---------------
+In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low, may be asserted at any time, and
+are each released through two-flop synchronizers in every clock domain that
+they reach, so you need not align the release to a clock. Each resets its own
+domain alone. While a domain is in reset, none of its ports accepts a
+transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - First transfer after it ends
+   * - ``rst_n`` alone
+     - Every ``clk`` register but the configuration: events in progress, jets
+       waiting, counters, the settings in use and the pass-through's valid.
+       The configuration survives it.
+     - ``tower_*`` and ``trk_in_*`` at the second ``clk`` edge at which
+       ``rst_n`` is high. The partitions leave reset two edges later.
+   * - ``axi_rst_n`` alone
+     - The AXI slave and the staged and commit registers. A transaction in
+       progress is lost. Events keep the settings they started with.
+     - AW, W and AR at the second ``axi_clk`` edge at which ``axi_rst_n`` is
+       high.
+
+:doc:`interface` gives the exact cycles and the outputs' behaviour.
+
+Test
+----
+
+The block is full scan. Every flop is a scan flop but the flops with an
+asynchronous reset (the reset synchronizers), which have no scan twin in the
+kit. The chains invert at every stage, because the kit's scan flop has only an
+inverted output. Clock gates take ``scan_en`` on their test enable, and SRAM
+write and chip enables are blocked while ``scan_en`` is high. Hold ``rst_n``
+and ``axi_rst_n`` high while the chains shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Runs through
+     - Clock
+     - Length (flops)
+   * - 0 to 7
+     - The four chains of partition k in series
+     - ``clk``
+     - 3,874 (968, 969, 968 and 969)
+   * - 8 to 10
+     - The top's ``clk`` flops, in three strips by x
+     - ``clk``
+     - 4,498, 4,498 and 4,499
+   * - 11
+     - The top's ``axi_clk`` flops
+     - ``axi_clk``
+     - 80
+
+The six reset synchronizer flops of the top join no chain. At 100 MHz the
+longest chain loads in 45 us. ``make scan-sim`` shifts patterns through every
+chain of both final netlists,
+and ``make reset-sim`` checks that no control output is unknown after reset.
+No ATPG pattern set is delivered.
+
+Timing budgets at the block's ports
+-----------------------------------
 
 Port delays are counted from the mean clock arrival at the block's own
 registers. The block meets them at SS and FF with 5% on-chip variation and
-30 ps of setup and 8 ps of hold uncertainty.
+30 ps of setup and 8 ps of hold uncertainty. The minimum delay outside is 0
+on every port.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +226,109 @@ registers. The block meets them at SS and FF with 5% on-chip variation and
      - 1,000
 
 The track bus passes through exactly three registers from ``trk_in_*`` to
-``trk_out_*``. In the shift mode both clocks run at 10 ns with ``scan_en``
-high, and the twelve chains run from ``scan_in[k]`` to ``scan_out[k]``.
+``trk_out_*``.
+
+The partitions' budget set
+--------------------------
+
+One set of budgets serves the partition at all eight placements. It gives
+the outside a share of the period on each group of ports, counted from the
+mean clock arrival at the partition's registers, and 0 ps at least on hold
+(``constraints/jsu_sector.budget.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the partition
+     - Functional mode (ps)
+     - Shift mode (ps)
+   * - ``tower_*``, ``cfg_*``, ``rst_n``
+     - 30%
+     - 311.9
+     - 3,000
+   * - ``cluster_ready``
+     - 45%
+     - 467.8
+     - 4,500
+   * - ``cluster_data``, ``cluster_valid``, ``cluster_end``, ``cluster_status``
+     - 55%
+     - 571.8
+     - 5,500
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 55%
+     - 571.8
+     - 5,500
+
+The cluster link and the scan ports have more, because the collector sits at
+the spine's centre, so the outer partitions' links cross up to a quarter of
+the die, and the scan inputs cross the top from its west edge. With 30% on
+every port, flat timing of the layouts before release 1.0 showed the top
+using up to 169.5 ps more than that on the cluster outputs of ``u_sector_6``,
+although every path met (``runs/jsu_sector_signoff_6.rst``).
+
+``make flat-timing`` times both levels flat and, for each port group at each
+instance, gives the worst slack and the margin that the flat layout leaves of
+the budget: setup with the launch at the late and the capture at the early
+mean clock arrival, hold the other way round. ``make budget-table`` gives the
+smallest figure of the eight instances, with the instance where it lies
+(``u_sector_k`` as k). The functional groups are judged in the functional
+mode, and the scan ports in the shift mode, in which alone they carry data.
+The table comes from the layouts of release 1.0 (``runs/release_1_0.rst``).
+Every margin is positive, so the set holds at all eight placements, and no
+path passes its budgets and fails flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mode)
+     - Budget outside (ps)
+     - Setup slack at SS (instance)
+     - Setup margin at SS
+     - Hold slack at FF
+     - Hold margin at FF
+   * - ``tower`` (func)
+     - 311.9
+     - +645.2 (4)
+     - +145.2 (3)
+     - +41.3 (0)
+     - +26.6 (0)
+   * - ``cfg`` (func)
+     - 311.9
+     - +622.8 (4)
+     - +153.0 (4)
+     - +46.3 (0)
+     - +35.3 (0)
+   * - ``reset`` (func)
+     - 311.9
+     - +691.0 (5)
+     - +183.6 (5)
+     - +52.0 (7)
+     - +41.5 (7)
+   * - ``cluster_ready`` (func)
+     - 467.8
+     - +146.0 (6)
+     - +51.4 (6)
+     - +121.4 (4)
+     - +78.8 (4)
+   * - ``cluster`` (func)
+     - 571.8
+     - +242.7 (7)
+     - +95.5 (6)
+     - +35.1 (3)
+     - +21.7 (3)
+   * - ``scan_in`` (shift)
+     - 5500.0
+     - +6378.2 (6)
+     - +2130.5 (6)
+     - +28.8 (1)
+     - +21.9 (1)
+   * - ``scan_out`` (shift)
+     - 5500.0
+     - +6437.1 (6)
+     - +2247.1 (6)
+     - +148.2 (0)
+     - +100.3 (0)
 
 Power
 -----
@@ -146,11 +337,31 @@ The supply enters through VDD and VSS micro-bumps, 16 um square on a 40 um
 pitch for each net, the two nets interleaved on a 20 um grid like a
 chessboard over the whole core. The drop analysis assumes 176 VDD and 175
 VSS bumps placed so (``flow/jsu_top/bumps.toml``), each over the M9 straps of
-its net. With them the block drops 1.127% of the supply at most (VSS), of the
-1.2% that the top is given, and each partition 0.586% of its 0.8%. A chip
-that feeds the block at other places must repeat the drop analysis. The
-block draws 421.1 mW at TT on the sustained workload, of which the SRAM
-figures are estimates.
+its net, as ideal sources. The 2% static drop per rail is shared as 0.8%
+inside a partition, from its supply pins, and 1.2% at the top, from the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail (``jsu_sector_signoff_6``, ``jsu_top_signoff_7``)
+     - Partition (of 0.8%)
+     - Top (of 1.2%)
+     - Sum (of 2%)
+   * - VDD
+     - 0.586%
+     - 0.880%
+     - 1.466%
+   * - VSS
+     - 0.585%
+     - 1.128%
+     - 1.713%
+
+The drop of the chip's bumps, package and grid above the M9 straps is not in
+these figures. The block leaves 0.534 points of its 2% unused on VDD and 0.287 on VSS. A
+chip that feeds the block at other places, or with fewer bumps, must repeat
+the drop analysis. The block draws 421.8 mW at TT on the sustained
+workload, with the SRAMs at 1.5 mW for each 128x64 and 2.5 mW for each 64x256
+(estimates).
 
 Timing views and flat timing
 ----------------------------
@@ -158,24 +369,61 @@ Timing views and flat timing
 The top is signed off on the partition's timing views, written from the
 routed partition one corner a session, and ``make flat-timing`` times both
 netlists together with each level's SPEF from the flow. The two agree to
-within the extraction. On the layouts of ``runs/jsu_top_signoff_5.rst``, flat
-timing read +33.2 ps of setup at SS and +10.2 ps of hold at FF, against +41.4
-ps and +9.5 ps at the top's sign-off. The worst setup path was the same top
-path in both (``u_jet_path.u_assoc.d4_phi_base[3][0]`` to ``a1_hit[3]``), 8.2
-ps slower flat because every stage of it read a few tenths of a picosecond
-slower on the flow's SPEF than on the sign-off's own extraction. The same
-flat script on the sign-off's SPEF of both levels gave +41.4 ps on that path
-and +40.4 ps in a partition (``u_moment_acc.c_first`` to ``sum_sxy[25]``),
-exactly the top's and the partition's own sign-off figures, and +9.5 ps of
-hold at FF, the top's own. The views and budgets are therefore not
-optimistic, and no path passes its budgets and fails flat. On the present
-layouts flat timing reads +17.8 ps of setup at SS (``u_jet_path.u_final.op_energy[3]``
-to ``moment_high[30]``) and +11.3 ps of hold at FF on the flow's SPEF, and
-+27.2 ps of setup on the same path on the sign-off's SPEF, against +27.2 ps
-at the top's sign-off.
+within the extraction. On the layouts of release 1.0 flat timing reads +8.6
+ps of setup at SS and +11.6 ps of hold at FF on the flow's SPEF, against
++17.2 ps and +11.0 ps at the top's sign-off. The worst setup path is the same
+top path in both (``u_jet_path.u_assoc.u_phi_divider.g_stage[1].g_pass.den_q[0]``
+to ``quotient[0]``), and so is the worst hold path
+(``u_passthrough.out_data[121]`` to ``middle_data[28]``). On the earlier
+layouts of ``runs/jsu_top_signoff_6.rst`` and ``runs/jsu_top_signoff_5.rst``
+the flat script, run on the sign-off's own SPEF of both levels, gave exactly
+each level's own figures (+27.2 ps, then +41.4 ps at the top and +40.4 ps in a
+partition, and +9.5 ps of hold). The difference therefore comes from the
+flow's extraction, which reads each stage a few tenths of a picosecond
+slower, and neither the views nor the budgets are optimistic. That check on
+the sign-off's SPEF was not repeated on the layouts of release 1.0.
+
+Known limits of the function
+----------------------------
+
+Both limits are specified in :doc:`interface`, counted and flagged, and the
+testbench drives both.
+
+- Collection closes at event cycle 536. Records that the partitions still
+  hold then are discarded, one a link a cycle, counted in
+  ``RECORDS_DROPPED``, and every jet of the event has ``incomplete`` set. A
+  legal event reaches this only with a burst of records late in the fill
+  (``test=limits``).
+- The output holds one finished event. When an event finishes while the
+  previous one is still being sent, because ``jet_ready`` stayed low, the new
+  event is dropped whole, counted in ``JET_EVENTS_LOST``, and the next event
+  sent has ``lost`` set (``test=backpressure``). The 584-cycle latency holds
+  only while ``jet_ready`` is high.
+
+What was not checked
+--------------------
+
+- DRC: the sign-off deck runs on a drawn fifth of each die's windows in each
+  run. On the layouts of release 1.0 it judged 308 of the top's 1,540 windows
+  and 36 of the partition's 110, with no violation. The other windows were
+  not checked. On the layouts before, two more draws of the top and three of
+  the partition judged 435 and 59 windows in all, also clean. The kit has no
+  antenna rules in the deck.
+- LVS traces the GDS's metal and vias to the cells' pins, because the kit has
+  no LVS deck. No device was extracted.
+- SRAMs: the kit's views are typical only and their layouts are empty, so
+  every SRAM timing and power figure is an estimate (derated by 10% instead
+  of 5%).
+- No ATPG was run, so no fault coverage is claimed. The chains were shifted in
+  simulation only.
+- The IR drop is static, from ideal bump sources. No dynamic drop or
+  electromigration was analysed.
 
 Rebuilding
 ----------
 
 ``make handoff`` runs after ``make final views final-top`` and rebuilds only
-what changed. ``make signoff`` runs it as its last step.
+what changed. ``make handoff-views`` copies the text views into ``handoff/``
+for a commit. ``make signoff`` builds both levels and the hand-off views,
+runs the sign-off command on both levels as for a release, and then the
+project's own scripts.
