@@ -221,3 +221,33 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged
      - 10,164
      - 66,878
+   * - `jsu_sector_signoff_6 <jsu_sector_signoff_6.rst>`_
+     - jsu_sector
+     - whole sign-off run as a release (pass), budget set of release 1.0
+     - +29.8
+     - 0
+     - +14.2
+     - 0
+     - 0 judged
+     - 3,256
+     - 22,618
+   * - `jsu_top_signoff_7 <jsu_top_signoff_7.rst>`_
+     - jsu_top
+     - whole sign-off run (pass), committed bumps
+     - +17.2
+     - 0
+     - +11.0
+     - 0
+     - 0 judged
+     - 10,345
+     - 68,488
+   * - `release_1_0 <release_1_0.rst>`_
+     - both
+     - make signoff on a fresh clone, both levels as a release
+     - +17.2 (top), +29.8 (partition)
+     - 0
+     - +11.0, +14.2
+     - 0
+     - 0 judged
+     - 10,345, 3,256
+     - 68,488, 22,618
