@@ -22,7 +22,7 @@ flat-timing:
 budget-table:
 	python3 scripts/budget_table.py $(FLAT_DIR)
 
-# placed cells of both levels by kind, and the pins that the hold buffers serve
+# placed cells of both levels by kind, the pins that the hold buffers serve and the drivers behind the repair buffers
 cell-kinds:
 	python3 scripts/cell_kinds.py $(BUILD)/jsu_sector/6_final.def
 	python3 scripts/cell_kinds.py $(BUILD)/jsu_top/$(TOP_STAGE).def

@@ -70,6 +70,67 @@ def kind_of(name, master):
     return "synthesized logic"
 
 
+def net_source(pins, masters):
+    """Return the pin that drives a net: a cell output, else a macro's pin, else a port."""
+    for inst, pin in pins:
+        if inst != "PIN" and pin in OUTPUTS:
+            return inst, pin
+    for inst, pin in pins:
+        if inst != "PIN" and kind_of(inst, masters[inst]) == "partitions and SRAMs":
+            return inst, pin
+    for inst, pin in pins:
+        if inst == "PIN":
+            return inst, pin
+    return "none", "none"
+
+
+def source_name(source, masters):
+    inst, pin = source
+    bus = re.sub(r"\\?\[\d+\\?\]$", "", pin)
+    if inst == "PIN":
+        return "input port %s" % bus
+    if inst == "none":
+        return "no driver"
+    if kind_of(inst, masters[inst]) == "partitions and SRAMs":
+        return "macro pin %s" % bus
+    path = inst.replace("\\", "").split(".")
+    return "cells of %s" % path[0] if len(path) > 1 else None
+
+
+def load_module(net, nets, driven, repairs, masters):
+    """Return the module whose named cells a net reaches first, through repair buffers and unnamed gates."""
+    seen = {net}
+    level = [net]
+    for _ in range(64):
+        modules = collections.Counter()
+        following = []
+        for current in level:
+            for inst, pin in nets[current]:
+                if inst == "PIN":
+                    modules["output ports"] += 1
+                    continue
+                if pin in OUTPUTS:
+                    continue
+                if kind_of(inst, masters[inst]) == "partitions and SRAMs":
+                    modules["macro inputs"] += 1
+                    continue
+                path = inst.replace("\\", "").split(".")
+                if inst not in repairs and len(path) > 1:
+                    modules[path[0]] += 1
+                    continue
+                for output in OUTPUTS:
+                    after = driven.get((inst, output))
+                    if after and after not in seen:
+                        seen.add(after)
+                        following.append(after)
+        if modules:
+            return modules.most_common(1)[0][0]
+        if not following:
+            break
+        level = following
+    return "no named cell"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="final DEF of a level")
@@ -109,6 +170,30 @@ def main():
         served["a scan input (SI)" if pin == "SI" else "a data input (D)" if pin == "D" else "other pins"] += 1
     for what in ("a data input (D)", "a scan input (SI)", "other pins"):
         print("cell_kinds: hold buffers ending at %-19s %7d" % (what, served[what]))
+
+    # Trace each design repair buffer back through other repair buffers to its net's own driver.
+    repairs = {name for name, kind in kinds.items() if kind == "design repair buffers"}
+    input_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst in repairs and pin == "A":
+                input_net[inst] = net
+    sources = collections.Counter()
+    for buffer in repairs:
+        current = buffer
+        for _ in range(len(repairs) + 1):
+            if current not in input_net:
+                fail("repair buffer %s has no input net" % current)
+            source = net_source(nets[input_net[current]], masters)
+            if source[0] not in repairs:
+                break
+            current = source[0]
+        name = source_name(source, masters)
+        if name is None:
+            name = "unnamed gates into %s" % load_module(input_net[current], nets, driven, repairs, masters)
+        sources[name] += 1
+    for source, count in sorted(sources.items(), key=lambda item: (-item[1], item[0])):
+        print("cell_kinds: design repair buffers after %-36s %7d" % (source, count))
     return 0
 
 
