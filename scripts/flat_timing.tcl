@@ -191,6 +191,10 @@ puts "flat: $session: parasitics read"
 # top's nets and those across the partitions' edges lack the top's part.
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+    return [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
+  }
   if {$pin eq ""} {
     return 1
   }
