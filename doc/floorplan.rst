@@ -137,9 +137,9 @@ placement, and ``make check`` reports it as a figure. The requirement itself is
 the one-cycle test-and-set, so the check holds the frontier-to-visited loop's
 slack on the routed and extracted partition instead. Without a region the
 bitmaps take the free rows west of the table, because the table's logic fills
-those to its east, and the centre lies 55.4 um from the east queue bank, while
-the loop keeps +76.3 ps of setup slack at SS and +46.0 ps of hold slack at FF
-(``runs/jsu_sector_signoff_5.rst``).
+those to its east. In the layout of release 1.0 the centre lies 56.9 um from
+the east queue bank, while the loop keeps +81.2 ps of setup slack at SS and
++29.2 ps of hold slack at FF (``make check``, ``runs/jsu_sector_signoff_6.rst``).
 
 Pins
 ----
@@ -185,8 +185,9 @@ order of their mean y, from ``scan_in[k]`` to ``scan_out[k]``. The tree
 balances gated branches against free ones only coarsely, so a link between
 flops of two gates needs hold buffers, and grouping leaves one such link a
 group. Ordered by location alone, 1,576 of the 3,590 links crossed between
-gates and carried 1,382 of the 1,422 hold buffers on scan inputs; grouped, 50
-remain (``runs/jsu_sector_signoff_5.rst``). The SDFH flop has only an inverting output,
+gates and carried 1,382 of the 1,422 hold buffers on scan inputs. Grouped, 50 remained
+(``runs/jsu_sector_signoff_5.rst``), and the layout of release 1.0 has 131
+(``runs/jsu_sector_signoff_6.rst``). The SDFH flop has only an inverting output,
 so each chain inverts at every stage. Design repair then builds the buffer tree
 of ``scan_en``. A synchronizer's first stage is never left at the end of a chain.
 

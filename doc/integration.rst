@@ -6,7 +6,9 @@ Integration
 straps, which the chip's bumps feed from above. Each of its edges faces one
 neighbour. This page tells you how to place, power, clock, test and time it.
 Its figures come from release 1.0 (``runs/release_1_0.rst``), whose layouts
-are those of ``runs/jsu_sector_signoff_6.rst`` and ``runs/jsu_top_signoff_7.rst``.
+are those of ``runs/jsu_sector_signoff_6.rst`` and ``runs/jsu_top_signoff_7.rst``,
+and from the later runs on the same layouts, ``runs/jsu_sector_signoff_7.rst``
+and ``runs/jsu_top_signoff_8.rst``.
 
 Views
 -----
@@ -109,8 +111,8 @@ of one core period (``related_clocks`` in the top's sign-off). Generate it
 from the same source as ``clk``, for example with a flop that toggles on
 ``clk``, and balance the two pins to each other. Both pins stand side by side
 on the south edge. Inside the block the trees add the following insertion
-delays, the mean clock arrival at the registers in the top's sign-off
-(``runs/jsu_top_signoff_7.rst``), which the timing views include:
+delays, the mean clock arrival at the port registers in the top's sign-off
+(``runs/jsu_top_signoff_8.rst``), which the timing views include:
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +130,9 @@ delays, the mean clock arrival at the registers in the top's sign-off
      - 284.5
      - 221.0
 
-The skew between the ``clk`` registers is 21.2 ps at SS, and the port
-registers lie within 6.6 ps of the mean at every corner.
+The port registers lie within 6.6 ps of that mean at every corner. Over
+every ``clk`` register the flow's final report gives 21.3 ps of skew at SS
+and 20.8 ps at FF.
 
 In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high.
 
@@ -274,7 +277,8 @@ mean clock arrival, hold the other way round. ``make budget-table`` gives the
 smallest figure of the eight instances, with the instance where it lies
 (``u_sector_k`` as k). The functional groups are judged in the functional
 mode, and the scan ports in the shift mode, in which alone they carry data.
-The table comes from the layouts of release 1.0 (``runs/release_1_0.rst``).
+The table comes from the layouts of release 1.0 (``runs/release_1_0.rst``),
+and ``runs/jsu_top_signoff_8.rst`` gives it again.
 Every margin is positive, so the set holds at all eight placements, and no
 path passes its budgets and fails flat.
 
@@ -374,14 +378,14 @@ ps of setup at SS and +11.6 ps of hold at FF on the flow's SPEF, against
 +17.2 ps and +11.0 ps at the top's sign-off. The worst setup path is the same
 top path in both (``u_jet_path.u_assoc.u_phi_divider.g_stage[1].g_pass.den_q[0]``
 to ``quotient[0]``), and so is the worst hold path
-(``u_passthrough.out_data[121]`` to ``middle_data[28]``). On the earlier
-layouts of ``runs/jsu_top_signoff_6.rst`` and ``runs/jsu_top_signoff_5.rst``
-the flat script, run on the sign-off's own SPEF of both levels, gave exactly
-each level's own figures (+27.2 ps, then +41.4 ps at the top and +40.4 ps in a
-partition, and +9.5 ps of hold). The difference therefore comes from the
-flow's extraction, which reads each stage a few tenths of a picosecond
-slower, and neither the views nor the budgets are optimistic. That check on
-the sign-off's SPEF was not repeated on the layouts of release 1.0.
+(``u_passthrough.out_data[121]`` to ``middle_data[28]``). On the same
+layouts the flat script, run on the sign-off's own SPEF of both levels, gives
+exactly the top's own figures, +17.2 ps of setup and +11.0
+ps of hold (``runs/jsu_top_signoff_8.rst``), as it did on the layouts of
+``runs/jsu_top_signoff_6.rst`` and ``runs/jsu_top_signoff_5.rst``. The
+difference therefore comes from the flow's extraction, which reads each stage
+a few tenths of a picosecond slower, and neither the views nor the budgets are
+optimistic.
 
 Known limits of the function
 ----------------------------
@@ -403,12 +407,13 @@ testbench drives both.
 What was not checked
 --------------------
 
-- DRC: the sign-off deck runs on a drawn fifth of each die's windows in each
-  run. On the layouts of release 1.0 it judged 308 of the top's 1,540 windows
-  and 36 of the partition's 110, with no violation. The other windows were
-  not checked. On the layouts before, two more draws of the top and three of
-  the partition judged 435 and 59 windows in all, also clean. The kit has no
-  antenna rules in the deck.
+- DRC: the sign-off deck runs on a drawn part of each die's windows in each
+  run, 308 of the top's 1,540 and 36 of the partition's 110. Three draws on
+  the layouts of release 1.0 (seeds 1 to 3) judged 523 of the top's windows
+  and 61 of the partition's at least once, with no violation
+  (``runs/jsu_top_signoff_8.rst``, ``runs/jsu_sector_signoff_7.rst``). The
+  other 1,017 and 49 windows were not checked. The kit has no antenna rules in
+  the deck.
 - LVS traces the GDS's metal and vias to the cells' pins, because the kit has
   no LVS deck. No device was extracted.
 - SRAMs: the kit's views are typical only and their layouts are empty, so

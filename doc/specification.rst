@@ -254,8 +254,9 @@ SRAMs and the partition instances aside (``make cell-kinds``, runs
      - 22,618
      - 68,488
 
-The partition comes in under the plan's 23,500 cells of logic with 18,817
-synthesized cells. The top exceeds its plan of 17,000 cells of logic, because
+The partition comes in under the plan's 23,500 cells of logic. Synthesis
+gives 18,921 cells (``runs/signoff.csv``), and the final layout holds 18,817
+cells of synthesized logic, scan flops and clock gates. The top exceeds its plan of 17,000 cells of logic, because
 the jet path alone holds about 27,000 cells after the exact second moments,
 the centroid division and the planar-flow arithmetic that the review cases
 added, and the 544 um die adds setup and design repair buffers. The estimate

@@ -251,3 +251,23 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged
      - 10,345, 3,256
      - 68,488, 22,618
+   * - `jsu_sector_signoff_7 <jsu_sector_signoff_7.rst>`_
+     - jsu_sector
+     - whole sign-off run (pass) on the release layout, DRC seeds 2 and 3, mutants seed 2
+     - +29.8
+     - 0
+     - +14.2
+     - 0
+     - 0 judged, 61 of 110 windows in three draws
+     - 3,256
+     - 22,618
+   * - `jsu_top_signoff_8 <jsu_top_signoff_8.rst>`_
+     - jsu_top
+     - whole sign-off run (pass) on the release layout, DRC seeds 2 and 3, mutants seed 2, flat on the sign-off's SPEF
+     - +17.2
+     - 0
+     - +11.0
+     - 0
+     - 0 judged, 523 of 1,540 windows in three draws
+     - 10,345
+     - 68,488

@@ -149,7 +149,7 @@ With :doc:`jsu_sector_signoff_5` both levels are signed off.
      - 421.1 mW, each partition at its own run's 49.82 mW
    * - goals
      - no outline goal
-     - die area 148,140 um2 (at most 148,143), interval 432, latency 197
+     - die area 148,142 um2 (at most 148,143), interval 432, latency 197
    * - drc
      - 0 judged, 308 of 1,540 windows
      - 0 judged, 308 of 1,540 windows; seed 2 also 0 judged in 308 windows,

@@ -67,8 +67,8 @@ the five pin orders in ``handoff/pins`` equal to the ones just built.
      - 421.1 mW
      - 421.8 mW, each partition at its own run's 49.84 mW
    * - goals
-     - die area 148,140 um2, interval 432, latency 197
-     - die area 148,140 um2 (at most 148,143), interval 432, latency 197
+     - die area 148,142 um2, interval 432, latency 197
+     - die area 148,142 um2 (at most 148,143), interval 432, latency 197
    * - drc
      - 0 judged, 308 of 1,540 windows; seed 2 clean
      - 0 judged, 308 of 1,540 windows (seed 1). Seeds 2 and 3 were not run on

@@ -109,3 +109,6 @@ Not run
   before release 1.0 only.
 - Flat timing read the flow's SPEF. It was not repeated on the sign-off's own
   SPEF on these layouts.
+
+Both were made later on the same layouts, in :doc:`jsu_sector_signoff_7` and
+:doc:`jsu_top_signoff_8`.
