@@ -158,27 +158,41 @@ def check_macros(report, design, sizes, settings):
     tables = {name: comp for name, comp in macros.items() if comp[0] == "fakeram7_64x256"}
     report.item(len(banks) == 6 and len(tables) == 1,
                 "%d register files and %d cluster tables placed" % (len(banks), len(tables)))
-    centre = (die[0] + die[2]) / 2
-    tolerance = 0.01
-    for name, component in sorted(macros.items()):
-        if component[1] is None:
-            report.item(False, "%s is not placed" % name)
-            continue
+    # A macro is flush with a core edge when it lies within one M4 track of it, since its pins go on the tracks.
+    tolerance = 0.05
+    # The pins lie on the west edge of an unturned bank or table, so MY faces them east.
+    facing = {"R0": "west", "MY": "east"}
+    placed = {name: component for name, component in macros.items() if component[1] is not None}
+    for name in sorted(set(macros) - set(placed)):
+        report.item(False, "%s is not placed" % name)
+    columns = sorted({round(box_of(component, sizes)[0], 3) for name, component in placed.items() if name in banks})
+    report.item(len(columns) == 3, "register files in %d columns, 3 wanted" % len(columns))
+    for name, component in sorted(placed.items()):
         orient = ORIENT[component[1][2]]
         box = box_of(component, sizes)
-        middle = (box[0] + box[2]) / 2
-        north = abs(box[3] - core[3]) < tolerance
+        side = facing.get(orient)
+        report.item(side is not None, "%s in %s, pins facing %s, east or west wanted" % (name, orient, side or "south or north"))
         if component[0] == "fakeregfile_128x64":
-            west = middle < centre
-            wanted = "MY" if west else "R0"
-            flush = abs(box[0] - core[0]) < tolerance if west else abs(box[2] - core[2]) < tolerance
-            report.item(orient == wanted, "%s in %s, %s column wants %s" % (name, orient, "west" if west else "east", wanted))
-            report.item(flush, "%s flush with the %s core edge" % (name, "west" if west else "east"))
+            report.item(abs(box[3] - core[3]) < tolerance or any(
+                abs(box[3] - other[1]) < tolerance + 0.001 and abs(box[0] - other[0]) < 0.001
+                for other in (box_of(c, sizes) for n, c in placed.items() if n != name)),
+                "%s flush with the north edge or stacked on a bank" % name)
         else:
-            # The pins lie on the west edge unturned, so MY faces them east.
-            facing = {"R0": "west", "MY": "east"}.get(orient)
-            report.item(facing is not None, "%s in %s, pins facing %s, east or west wanted" % (name, orient, facing or "south or north"))
-            report.item(north and abs(middle - centre) < 0.5, "%s flush with the north edge at its middle" % name)
+            report.item(abs(box[1] - core[1]) < tolerance, "%s flush with the south edge" % name)
+        # Its back edge lies on the core edge or against another macro's back, and its pin edge faces open core.
+        back = box[2] if side == "west" else box[0]
+        front = box[0] if side == "west" else box[2]
+        others = [box_of(c, sizes) for n, c in placed.items() if n != name]
+        overlapping = [other for other in others if other[1] < box[3] - tolerance and other[3] > box[1] + tolerance]
+        if side == "west":
+            backed = abs(back - core[2]) < tolerance or any(0 <= other[0] - back < 0.1 for other in overlapping)
+            room = min([front - other[2] for other in overlapping if other[2] <= front + 0.001] + [front - core[0]])
+        else:
+            backed = abs(back - core[0]) < tolerance or any(0 <= back - other[2] < 0.1 for other in overlapping)
+            room = min([other[0] - front for other in overlapping if other[0] >= front - 0.001] + [core[2] - front])
+        report.item(backed, "%s has its back on the core edge or on another macro's back" % name)
+        report.item(room >= 14.0 + 2 * halo, "%s faces %.1f um of core on its pin edge, a channel of 14 um and halos wanted"
+                    % (name, room))
         report.item(component[1][3] in ("FIXED", "FIRM"), "%s is fixed" % name)
 
         # No row may start within the halo of a macro edge that faces the core.

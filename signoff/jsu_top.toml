@@ -112,6 +112,11 @@ names = ["s_axi_wstrb", "s_axi_wdata[30]", "s_axi_wdata[31]",
 ]
 reason = "wstrb is ignored because every write writes the whole register, no register has bits 31 and 30, and bits 15:14 of each tower word are ignored at the pins because the unit writes the noise class there"
 
+# Release 1.1 outline: 487.08 by 241.92 um, the two partition rows at 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 120000
+
 # committed hand-off views and pin orders, equal to the ones just built by make handoff
 [[rebuilt]]
 committed = "handoff/jsu_top/*.lef"

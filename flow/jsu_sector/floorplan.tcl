@@ -28,98 +28,69 @@ set bank_height [microns [$bank_master getHeight]]
 set table_master [$db findMaster fakeram7_64x256]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
-set column_height [expr {3 * $bank_height}]
+set column_height [expr {2 * $bank_height}]
 
-# Return the centre height of the lowest M4 signal pin of a macro, from its origin.
-proc m4_pin_centre {master} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "M4"} {
-          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-      }
-    }
-  }
-  microns [tcl::mathfunc::min {*}$centres]
-}
-
-# Tell whether the M4 pins of a macro with its origin at this height lie on the M4 tracks.
-# The pins are 24 nm high, one track wide, so the router reaches none that lies between two tracks.
-set m4_offset 0.012
-set m4_pitch 0.048
-proc pins_on_track {master y} {
-  set miss [expr {fmod($y + [m4_pin_centre $master] - $::m4_offset, $::m4_pitch)}]
-  expr {abs($miss) < 0.001 || abs($miss - $::m4_pitch) < 0.001}
-}
-
-# Take the width that the top's column pitch leaves, and check that the middle of the core lies within reach of every bank.
+# Take the core width from the side margins, and keep the table's channel wide enough for rows with taps.
 set site_width 0.054
-set margin [expr {4 * $row_height}]
-set core_width [snap [expr {$die_width - 2 * $margin}] $site_width]
-set reach [expr {sqrt($engine_reach ** 2 - ($bank_height / 2) ** 2)}]
-set widest [expr {2 * ($bank_width + $reach) - 4.0}]
-if {$core_width > $widest} {
-  error "floorplan: core of $core_width um is wider than the $widest um that keeps every bank within reach"
-}
-
-# Size the core for the target utilization with taps, in an even number of rows.
-# A strip under 14 um between the table and a column gets no rows, because it would get no tap, and counts with the halos.
-# The row count is the one nearest the target that puts the SRAMs, flush with the north edge, on the M4 tracks.
-# A column may end less than its halo above the south edge, where the halo only blocks the lowest rows beside it.
+set core_width [snap [expr {$die_width - 2 * $side_margin}] $site_width]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set strip [expr {($core_width - $table_width) / 2 - $bank_width - 2 * $macro_halo}]
-set keepout [expr {2 * ($bank_width + $macro_halo) * ($column_height + $macro_halo)
-  + ($table_width + 2 * $macro_halo) * ($table_height + $macro_halo)}]
-if {$strip < 14.0} {
-  set keepout [expr {$keepout + 2 * max($strip, 0) * ($table_height + $macro_halo)}]
+if {$bank_channel < 14.0} {
+  error "floorplan: bank channel of $bank_channel um is narrower than the 14 um rows that get taps"
 }
+
+# Count the keep-out of the arrangement: a column on the west edge, a back-to-back pair and the table in the
+# south-east corner, each with its halo on the edges that face the core.
+set exposed [expr {($column_height + $bank_width) + (2 * $column_height + 2 * $bank_width) + ($table_height + $table_width)}]
+set keepout [expr {($bank_width + $macro_halo) * ($column_height + $macro_halo)
+  + (2 * $bank_width + 2 * $macro_halo) * ($column_height + $macro_halo)
+  + ($table_width + $macro_halo) * ($table_height + $macro_halo)}]
+
+# Size the core for the target utilization with taps, in an even number of rows, with equal margins north and south.
+set die_rows [expr {round($die_height / $row_height)}]
 set taps 0
 for {set round 0} {$round < 3} {incr round} {
   set core_area [expr {($cell_area + $taps * $tap_area) / $target_utilization + $keepout}]
   set exact_rows [expr {$core_area / $core_width / $row_height}]
-  set rows ""
-  set nearest 1e9
-  for {set candidate [expr {2 * int(floor($exact_rows / 2)) - 4}]} {$candidate <= $exact_rows + 6} {incr candidate 2} {
-    set top [expr {$margin + $candidate * $row_height}]
-    if {![pins_on_track $bank_master [expr {$top - $bank_height}]] || ![pins_on_track $table_master [expr {$top - $table_height}]]} continue
-    if {abs($candidate - $exact_rows) < $nearest} {
-      set rows $candidate
-      set nearest [expr {abs($candidate - $exact_rows)}]
-    }
-  }
-  if {$rows eq ""} {
-    error "floorplan: no row count near $exact_rows puts the SRAM pins on the M4 tracks"
+  set rows [expr {2 * round($exact_rows / 2)}]
+  if {$rows > $die_rows} {
+    error "floorplan: $exact_rows rows wanted, the die holds $die_rows"
   }
   set core_height [expr {$rows * $row_height}]
   set taps [expr {$rows * (int(ceil($core_width / $tap_distance)) + 2)}]
 }
-puts [format "floorplan: %d flops, cells %.1f um2, about %d taps, SRAMs with halos %.1f um2" $flops $cell_area $taps $keepout]
-puts [format "floorplan: core %.3f x %.3f um, %d rows for %.1f, %.1f um strips beside the table" $core_width $core_height $rows $exact_rows $strip]
-
-if {$core_height < $column_height} {
+set core_margin [expr {($die_rows - $rows) / 2 * $row_height}]
+puts [format "floorplan: %d flops, cells %.1f um2, about %d taps, SRAMs with halos %.1f um2, %.1f um of exposed macro edge" \
+  $flops $cell_area $taps $keepout $exposed]
+puts [format "floorplan: core %.3f x %.3f um, %d rows for %.1f, margins %.2f um east and west, %.2f um north and south" \
+  $core_width $core_height $rows $exact_rows $side_margin $core_margin]
+if {$core_height < $column_height + 2 * $macro_halo} {
   error "floorplan: core of $core_height um is lower than the bank columns"
 }
-if {$strip < 0} {
-  error "floorplan: core of $core_width um leaves no room between the table and the bank columns"
-}
 
-# Leave a margin of four rows between core and die, so that the straps end short of the pins.
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $side_margin $core_margin [expr {$side_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # scan flops
 swap_scan_flops $scan_enable $scan_exclude
 
-# Stack the banks in two columns flush with the west, east and north edges, pins facing inward.
-# Banks of the frontier queue take the top slots, nearest the fill engine's far corner, and tower-map banks the rest.
+# Put a macro's M4 pins on the M4 tracks. The pins lie one track above the origin, so the origin goes on the
+# 0.048 um grid, moved into the core by less than a track where the core edge is off that grid.
+set m4_pitch 0.048
+proc on_grid {y inward} {
+  set steps [expr {$y / $::m4_pitch}]
+  if {$inward eq "up"} {
+    set steps [expr {ceil($steps - 1e-6)}]
+  } else {
+    set steps [expr {floor($steps + 1e-6)}]
+  }
+  expr {$steps * $::m4_pitch}
+}
+
+# Find the register files, the frontier queue's two banks first and the tower map's four after them.
 set banks {}
 foreach name [lsort [lmap inst [$chip getInsts] { if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { $inst getName } else continue }]] {
   lappend banks [$chip findInst $name]
@@ -127,26 +98,48 @@ foreach name [lsort [lmap inst [$chip getInsts] { if {[[$inst getMaster] getName
 if {[llength $banks] != 6} {
   error "floorplan: [llength $banks] register files, 6 expected"
 }
-set core_top [expr {$margin + $core_height}]
-set east_x [expr {$margin + $core_width - $bank_width}]
-foreach bank $banks slot {0 1 2 3 4 5} {
-  set level [expr {$slot / 2}]
-  set y [expr {$core_top - ($level + 1) * $bank_height}]
-  if {$slot % 2 == 0} {
-    place_macro -macro_name [$bank getName] -location [list $margin $y] -orientation MY -exact
-  } else {
-    place_macro -macro_name [$bank getName] -location [list $east_x $y] -orientation R0 -exact
-  }
-}
-
-# Stand the cluster table at the middle of the north edge, mirrored so that its pin edge faces east.
-# Turned by R90 its M4 pins would face south, where the M4 obstruction over the whole macro leaves them no access.
 set table [lindex [lmap inst [$chip getInsts] { if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { set inst } else continue }] 0]
-set table_x [snap [expr {$margin + ($core_width - $table_width) / 2}] $site_width]
-place_macro -macro_name [$table getName] -location [list $table_x [expr {$core_top - $table_height}]] -orientation MY -exact
+
+# Stand the table in the south-east corner with its pins facing west, so that its read data, on the lowest 12 um
+# of the pin edge, ends beside the cluster_data pins.
+set core_west $side_margin
+set core_east [expr {$side_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+set table_x [expr {$core_east - $table_width}]
+place_macro -macro_name [$table getName] -location [list $table_x [on_grid $core_margin up]] -orientation R0 -exact
+
+# Stand one column on the west edge and a back-to-back pair east of it, all three flush with the north edge. The
+# west column and the pair's west half face a channel between them, where the loader writes the tower map; the
+# pair's east half faces the fill engine, which has the core east of the pair to itself.
+# The router leaves corner-spacing errors at a bank's M4 pins unless its pin edge sits at the right place on the
+# 0.144 um common pitch of the M3 and M5 tracks: 0.080 um for pins facing east, as on the west edge, and 0.136 um
+# for pins facing west. The pair's halves therefore stand 0.072 um apart.
+set access_pitch 0.144
+proc edge_on_access {x residue} {
+  expr {ceil(($x - $residue) / $::access_pitch - 1e-6) * $::access_pitch + $residue}
+}
+set pair_x [edge_on_access [expr {$core_west + $bank_width + 2 * $macro_halo + $bank_channel}] 0.136]
+set east_half [expr {[edge_on_access [expr {$pair_x + 2 * $bank_width}] 0.080] - $bank_width}]
+set engine_west [expr {$east_half + $bank_width + $macro_halo}]
+if {$table_x - $macro_halo - $engine_west < 14.0} {
+  error "floorplan: no room for the fill engine between the pair and the table"
+}
+set columns [list [list $core_west MY] [list $pair_x R0] [list $east_half MY]]
+
+# Give the frontier queue's banks the pair's east half, and the tower map's banks the channel.
+set slots {{2 0} {2 1} {0 0} {1 0} {0 1} {1 1}}
+foreach bank $banks slot $slots {
+  lassign $slot column level
+  lassign [lindex $columns $column] x orient
+  set y [on_grid [expr {$core_top - ($level + 1) * $bank_height}] down]
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
+}
 foreach macro [concat $banks [list $table]] {
   $macro setPlacementStatus FIRM
 }
+puts [format "floorplan: west column at %.3f, pair at %.3f and %.3f, table at %.3f um; bank channel %.2f um, fill engine %.2f um wide beside the table" \
+  $core_west $pair_x $east_half $table_x [expr {$pair_x - $core_west - $bank_width - 2 * $macro_halo}] \
+  [expr {$table_x - $macro_halo - $engine_west}]]
 
 # Check that every M4 pin of the SRAMs lies on an M4 track.
 set m4_grid [$chip findTrackGrid [[$db getTech] findLayer M4]]
@@ -187,7 +180,8 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 
 source flow/pdn.tcl
 
-# Put the signal pins in one order on the south edge, between the bank columns and clear of the M5 straps.
+# Put the signal pins in one order on the south edge, ending at the table's halo, so that cluster_data is nearest
+# the table's read data, and keep them clear of the M5 straps of this grid and of the top's spine.
 proc bus_bits {name width} {
   set bits {}
   for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
@@ -205,17 +199,19 @@ set track_offset 0.012
 set track_pitch 0.048
 set strap_pitch 5.4
 set span [expr {[llength $pins] * $pin_pitch * $strap_pitch / ($strap_pitch - 0.75)}]
-set x [expr {$track_offset + [snap [expr {$margin + ($core_width - $span) / 2}] $track_pitch]}]
-set west_limit [expr {$margin + $bank_width + $macro_halo}]
-set east_limit [expr {$margin + $core_width - $bank_width - $macro_halo}]
+set east_limit [expr {$table_x - $macro_halo}]
+set x [expr {$track_offset + [snap [expr {$east_limit - 1.0 - $span}] $track_pitch]}]
+if {$x < $core_west} {
+  error "floorplan: the pins start at x $x, west of the core"
+}
 foreach pin $pins {
-  while {fmod($x - $margin, $strap_pitch) > 0.1 && fmod($x - $margin, $strap_pitch) < 0.85} {
+  while {fmod($x - $side_margin, $strap_pitch) > 0.1 && fmod($x - $side_margin, $strap_pitch) < 0.85} {
     set x [expr {$x + $track_pitch}]
   }
-  if {$x < $west_limit || $x > $east_limit} {
-    error "floorplan: pin $pin at x $x lies beside a bank column"
+  if {$x > $east_limit} {
+    error "floorplan: pin $pin at x $x lies under the table's halo"
   }
   place_pin -pin_name $pin -layer $pin_layer -location [list $x 0] -force_to_die_boundary
   set x [expr {$x + $pin_pitch}]
 }
-puts "floorplan: [llength $pins] pins on $pin_layer along the south edge"
+puts "floorplan: [llength $pins] pins on $pin_layer along the south edge, ending at x [format %.3f [expr {$x - $pin_pitch}]] um"

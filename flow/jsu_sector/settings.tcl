@@ -8,15 +8,19 @@ set black_boxes {}
 
 # floorplan
 set target_utilization 0.52
-# The top's columns stand 108 um apart, 20 of its 5.4 um strap pitches, and the channel between them takes 11.88 um.
-set die_width 96.12
+# The outline is fixed for the release, 112.32 by 89.64 um, so that the top's two partition rows give 2:1.
+set die_width 112.32
+set die_height 89.64
+set side_margin 1.08
 set row_height 0.27
 set macro_halo 2.0
+# The rows between the west column and the bank pair face the pins of both and must be wide enough to take taps.
+set bank_channel 14.5
 set tap_distance 25
 set pin_layer M5
 set pin_pitch 0.192
 
-# The fill engine, its visited bitmap and the seed bitmap sit between the register-file columns.
+# The fill engine, its visited bitmap and the seed bitmap sit east of the bank pair.
 set engine_patterns {u_fill_engine.* u_seed_finder.*}
 set engine_reach 50.0
 

@@ -63,11 +63,6 @@ puts [format "floorplan: %d wires east of the collector (%d partition links, %d 
 set track_bits [llength [lsearch -all -inline [lmap bterm [$chip getBTerms] { $bterm getName }] trk_in_*]]
 set channel_need [expr {double($track_bits) / $channel_tracks + 2 * $partition_halo}]
 set column_pitch [snap_up [expr {$partition_width + $channel_need}] $strap_pitch]
-set channel [expr {$column_pitch - $partition_width}]
-puts [format "floorplan: %d pass-through bits need %.2f um of channel, channel %.2f um" $track_bits $channel_need $channel]
-if {$channel > $channel_limit} {
-  error "floorplan: channel of $channel um is wider than $channel_limit um"
-}
 
 # Put the partitions' pins on the top's tracks. The pins stand on the tracks of the partition's own die, whose
 # tracks start as the top's do, so each partition's x must be a whole number of its pin layer's pitches.
@@ -80,8 +75,25 @@ if {[llength $pin_layers] != 1} {
 }
 set pin_pitch [microns [[[$db getTech] findLayer $pin_layers] getPitch]]
 set column_west [expr {[snap_up $core_margin $pin_pitch] - $core_margin}]
-if {abs($column_pitch / $pin_pitch - round($column_pitch / $pin_pitch)) > 1e-6} {
-  error "floorplan: column pitch $column_pitch um is no multiple of the $pin_layers pitch $pin_pitch um"
+
+# Take each column's origin on the pin tracks at or below its place on the strap pitch. Where the column pitch is an
+# odd number of half pin pitches, the columns alternate between two pitches, one pin pitch apart, and the pin order
+# of the partition keeps a track clear on both sides of the spine's M5 straps.
+proc column_offset {column} {
+  expr {floor($column * $::column_pitch / $::pin_pitch + 1e-6) * $::pin_pitch}
+}
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+  lappend channels [expr {[column_offset [expr {$column + 1}]] - [column_offset $column] - $partition_width}]
+}
+set channel [tcl::mathfunc::min {*}$channels]
+puts [format "floorplan: %d pass-through bits need %.2f um of channel, column pitch %.3f um, channels %s um" \
+  $track_bits $channel_need $column_pitch [join [lmap width $channels { format %.3f $width }] " "]]
+if {[tcl::mathfunc::max {*}$channels] > $channel_limit} {
+  error "floorplan: a channel is wider than $channel_limit um"
+}
+if {$channel < $channel_need} {
+  error "floorplan: a channel of $channel um is narrower than the pass-through needs"
 }
 puts [format "floorplan: partitions %.3f um east of the core edge, on the %s tracks" $column_west $pin_layers]
 
@@ -90,7 +102,7 @@ foreach lib [$db getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
-set row_width [snap_up [expr {4 * $partition_width + 3 * $channel + $column_west}] $site_width]
+set row_width [snap_up [expr {[column_offset 3] + $partition_width + $column_west}] $site_width]
 set spine_for_wires [expr {$spine_wires / $spine_tracks}]
 set spine_for_cells [expr {$cell_area / $spine_utilization / $row_width}]
 set spine [snap_up [tcl::mathfunc::max $spine_min $spine_for_wires $spine_for_cells] [expr {2 * $row_height}]]
@@ -118,7 +130,8 @@ swap_scan_flops $scan_enable $scan_exclude
 # North partitions upright, south ones mirrored, so that every pin edge faces the spine.
 set spine_bottom [expr {$core_margin + $partition_height}]
 set spine_top [expr {$spine_bottom + $spine}]
-proc column_x {column} { expr {$::core_margin + $::column_west + $column * $::column_pitch} }
+proc column_x {column} { expr {$::core_margin + $::column_west + [column_offset $column]} }
+proc channel_middle {column} { expr {([column_x $column] + $::partition_width + [column_x [expr {$column + 1}]]) / 2} }
 foreach north $north_row south $south_row column {0 1 2 3} {
   place_macro -macro_name $north -location [list [column_x $column] $spine_top] -orientation R0 -exact
   place_macro -macro_name $south -location [list [column_x $column] $core_margin] -orientation MX -exact
@@ -171,7 +184,7 @@ proc cells_matching {pattern} {
 
 # Put the pass-through stages in the spine at the channel east of the track column, as wide as their area needs.
 lassign [cells_matching {^u_passthrough\.}] track_cells track_area
-set middle [expr {[column_x $track_channel] + $partition_width + $channel / 2}]
+set middle [channel_middle $track_channel]
 set half [expr {max($channel, $track_area / $region_density / $spine) / 2}]
 hold_in_region passthrough [list [expr {$middle - $half}] $spine_bottom [expr {$middle + $half}] $spine_top] $track_cells
 source flow/jsu_top/passthrough.tcl
@@ -179,7 +192,7 @@ join_passthrough
 
 # Put the collector at the middle of the spine.
 lassign [cells_matching {^u_collector\.}] collector_cells collector_area
-set middle [expr {[column_x $clock_channel] + $partition_width + $channel / 2}]
+set middle [channel_middle $clock_channel]
 set half [expr {$collector_area / $region_density / ($spine - 2 * $stream_depth) / 2}]
 hold_in_region collector [list [expr {$middle - $half}] [expr {$spine_bottom + $stream_depth}] \
   [expr {$middle + $half}] [expr {$spine_top - $stream_depth}]] $collector_cells

@@ -24,14 +24,17 @@ set m7_width 0.608
 set m7_gap 0.256
 set m7_space 0.2
 set core_west [expr {[[$chip getCoreArea] xMin] / double($dbu)}]
-set centres [lsort -unique [lmap inst [$chip getInsts] {
+set centres [lmap inst [$chip getInsts] {
   if {[[$inst getMaster] getName] ne $partition_cell} continue
   set box [$inst getBBox]
-  format %.3f [expr {fmod(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_west, $m7_pitch)}]
-}]]
-if {[llength $centres] != 1} {
-  error "pdn: the partitions' centres lie at [llength $centres] places on the M7 pitch ($centres), not one"
+  expr {fmod(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_west, $m7_pitch)}
+}]
+# Columns on alternating pitches stand up to a pin pitch apart on the M7 pitch, well inside a strap's width.
+set spread [expr {[tcl::mathfunc::max {*}$centres] - [tcl::mathfunc::min {*}$centres]}]
+if {$spread > 0.1} {
+  error "pdn: the partitions' centres spread over $spread um of the M7 pitch"
 }
+set centres [list [expr {([tcl::mathfunc::max {*}$centres] + [tcl::mathfunc::min {*}$centres]) / 2}]]
 # Each add_pdn_stripe lays a VSS strap and then a VDD strap; the inner pair first, then the outer.
 foreach half [list [expr {($m7_gap + $m7_width) / 2}] [expr {($m7_gap + $m7_width) / 2 + $m7_width + $m7_space}]] {
   set offset [expr {fmod([lindex $centres 0] - $half + $m7_pitch, $m7_pitch)}]

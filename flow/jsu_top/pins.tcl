@@ -51,7 +51,7 @@ place_side $east east $edge_layers [expr {($spine_low + $spine_high) / 2 - [llen
   [expr {($spine_low + $spine_high) / 2 + [llength $east] * 0.064}] $m6_straps
 
 # Put both clocks side by side on M7 at the middle of the clock channel.
-set middle [expr {[column_x $clock_channel] + $partition_width + $channel / 2}]
+set middle [channel_middle $clock_channel]
 place_pin -pin_name clk -layer M7 -location [list [expr {$middle - 0.32}] 0] -force_to_die_boundary
 place_pin -pin_name axi_clk -layer M7 -location [list [expr {$middle + 0.32}] 0] -force_to_die_boundary
 
