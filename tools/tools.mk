@@ -10,6 +10,8 @@ EQUIV_WALL ?= 1800
 
 # layout and pictures
 LAYOUT = THREADS=$(LAYOUT_THREADS) laypnr -threads $(LAYOUT_THREADS) -exit
+# Flat timing runs a session a corner and mode, each on one thread of the layout tool.
+FLAT_TIMER = laypnr -threads 1 -no_init -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 # synthesis
