@@ -1,6 +1,5 @@
 # Flat timing and the chip targets that sign-off does not measure
 
-STA ?= sta
 TOP_STAGE ?= 6_final
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_THREADS ?= 3
@@ -16,7 +15,7 @@ flat-timing:
 	  TOP_NETLIST=$(BUILD)/jsu_top/$(TOP_STAGE).v \
 	  TOP_SPEF=$(if $(filter 1,$(FLAT_ESTIMATE)),,$(BUILD)/jsu_top/$(TOP_STAGE).spef) \
 	  PARTITION_NETLIST=$(BUILD)/jsu_sector/6_final.v PARTITION_SPEF=$(BUILD)/jsu_sector/6_final.spef \
-	  $(STA) -no_init -exit scripts/flat_timing.tcl
+	  $(FLAT_TIMER) scripts/flat_timing.tcl
 
 # the partitions' budget set against flat timing, worst over the eight instances; fails on a margin below 0
 budget-table:

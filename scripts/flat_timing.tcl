@@ -278,7 +278,17 @@ set handle [open $prefix.unconstrained.txt w]
 puts $handle $unconstrained
 close $handle
 set loose 0
-regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained -> loose
+if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained -> loose] && ![regexp {^\s*$} $unconstrained]} {
+  error "flat: $session: the unconstrained endpoints cannot be read"
+}
+
+# Leave out input ports that drive nothing. The timer lists them, but they are no endpoints.
+foreach line [split $unconstrained \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name] && [get_ports -quiet $name] ne ""
+      && [get_property [get_ports $name] direction] eq "input" && ![has_loads $name]} {
+    incr loose -1
+  }
+}
 
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]

@@ -118,8 +118,30 @@ set access_pitch 0.144
 proc edge_on_access {x residue} {
   expr {ceil(($x - $residue) / $::access_pitch - 1e-6) * $::access_pitch + $residue}
 }
+# A bank draws its supply from the M5 straps that cross its M4 supply bars (0.048 um to 8.312 um across it), and one
+# whose second strap pair runs off the bars' end dropped 0.9% where the others dropped 0.55%. Move the pair east
+# in steps of the common pitch until both halves lie under two whole pairs of straps, as flow/pdn.tcl lays them.
+set strap_offset 0.3
+set strap_span 0.312
+set strap_pitch 5.4
+proc straps_over {x} {
+  set count 0
+  for {set strap [expr {$::core_west + $::strap_offset}]} {$strap < $x + $::bank_width} {set strap [expr {$strap + $::strap_pitch}]} {
+    if {$strap >= $x + 0.1 && $strap + $::strap_span <= $x + $::bank_width - 0.1} {
+      incr count
+    }
+  }
+  return $count
+}
 set pair_x [edge_on_access [expr {$core_west + $bank_width + 2 * $macro_halo + $bank_channel}] 0.136]
-set east_half [expr {[edge_on_access [expr {$pair_x + 2 * $bank_width}] 0.080] - $bank_width}]
+for {set step 0} {$step < 40} {incr step} {
+  set east_half [expr {[edge_on_access [expr {$pair_x + 2 * $bank_width}] 0.080] - $bank_width}]
+  if {[straps_over $pair_x] >= 2 && [straps_over $east_half] >= 2} break
+  set pair_x [expr {$pair_x + $access_pitch}]
+}
+if {[straps_over $pair_x] < 2 || [straps_over $east_half] < 2 || [straps_over $core_west] < 2} {
+  error "floorplan: no place for the pair under two strap pairs"
+}
 set engine_west [expr {$east_half + $bank_width + $macro_halo}]
 if {$table_x - $macro_halo - $engine_west < 14.0} {
   error "floorplan: no room for the fill engine between the pair and the table"
