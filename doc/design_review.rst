@@ -145,10 +145,63 @@ Changes found in layout
    * - L2
      - A placement region around the fill engine shut other cells out and piled the engine's own unnamed logic along its edges, so global routing overflowed.
      - medium
-     - The region is removed. The engine's centre then lies up to 55.0 um from the east queue bank, against 50 um, which stays open in ``signoff/pending``.
+     - The region is removed. The engine's centre then lay up to 55.0 um from the east queue bank in release 1.0. In release 1.1 it lies 24 um from both queue banks and 59 um from the two tower-map banks on the west edge. The reach is a guide that ``make check`` prints, and the loop's slack is the requirement.
      - ``runs/jsu_sector_route_2.rst``, ``scripts/check_floorplan.py``
    * - L3
      - Each partition is about 105 um high, because its register-file columns stand 100.8 um, so two rows and the 60 um spine make a die of 1.53:1 rather than about 2:1 at 52% utilization.
      - medium
-     - The core is widened east of the partition rows to twice the die's height. A wider partition would reach 2:1 only at a lower utilization.
-     - ``runs/jsu_top_place_3.rst``, ``runs/jsu_top_signoff_5.rst``
+     - Release 1.0 widened the core east of the partition rows to twice the die's height. Release 1.1 lays the partition out at 112.32 um by 89.64 um, so that its two rows give 2:1 themselves (see "Release 1.1 outline").
+     - ``runs/jsu_top_place_3.rst``, ``runs/jsu_top_signoff_5.rst``, ``runs/jsu_top_route_2.rst``
+   * - L4
+     - On the release 1.1 partition the pair's west half had its pin edge at 42.768 um, a multiple of the 0.144 um common pitch of the M3 and M5 tracks, and the east half's edge 0.016 um past one. The detailed route left 1,741 violations at those two pin edges and none at the west column's.
+     - high
+     - Every bank's pin edge stands where the router reached every pin: 0.080 um past a multiple of 0.144 um for pins facing east, 0.136 um for pins facing west. The pair's halves stand 0.072 um apart.
+     - ``runs/jsu_sector_route_3.rst``, ``runs/jsu_sector_route_4.rst``
+   * - L5
+     - The frontier-queue bank in the pair's east half had one of its two VDD straps on M5 running off the end of its M4 supply bars, so only 34 of 122 cuts were made there. Its drop was 0.896% of the 0.8% limit, against 0.55% at the other banks.
+     - medium
+     - The pair moves east in steps of 0.144 um until each half lies under two whole pairs of straps (``straps_over`` in ``flow/jsu_sector/floorplan.tcl``).
+     - ``runs/jsu_sector_route_4.rst``, ``runs/jsu_sector_signoff_8.rst``
+
+Release 1.1 outline
+-------------------
+
+The outline of release 1.1 (a partition of 112.32 um by 89.64 um, three bank
+columns of two, and a top of about 487 um by 242 um) was reviewed before its
+first layout, against the requirements and the kit's SRAM and technology
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - Release 1.0 held 52% starting utilization with 345 um of exposed macro edge. In a core of 110.16 um by 87.48 um, three columns of two and the table expose 374 um to 508 um where every column faces the engine, which gives 52.6% to 55.2% at a 2 um halo.
+     - medium
+     - The core is derived from the arrangement's own exposed edge and halo, and any shortfall would come out of the 1.08 um margins, never out of a larger outline. The chosen arrangement exposes 306.7 um, needs 324.3 rows for 52% and gets the full 324, so the margins stay at four rows.
+     - ``make check``: 51.8% over the rows; ``doc/floorplan.rst`` ("Core size"); loop +92.6 ps at SS in ``runs/jsu_sector_route_4.rst``
+   * - D2
+     - The new outline moves every pin of the top: the west band, the pass-through channel and the east pins with the east edge.
+     - medium
+     - The pin orders of all three neighbours and of clock and reset control are written again from the routed layout, and the integration notes list each moved position and the new partition abstract.
+     - ``handoff/pins/*.csv``, written by ``make handoff`` from the 1.1 layout; ``doc/integration.rst`` ("Changes from release 1.0"). The ``rebuilt`` check of the top's whole sign-off run on the 1.1 layouts is still to run.
+   * - D3
+     - The spine's derivation (about 1,600 crossing wires at 26 tracks per um) needs 61.5 um, but the plan keeps 60.48 um.
+     - low
+     - The floorplan counts 1,463 crossings in the netlist, which need 56.3 um, and the spine stays 60.48 um, as release 1.0 routed the same crossings.
+     - No overflow in the top's global route, congestion map in ``runs/jsu_top_route_2.rst``
+   * - D4
+     - A 5.4 um strap pitch is 112.5 M5 pitches, so no column pitch in the 11.68 um to 12 um channel range lies on both grids, and columns 1 and 3 see the spine's M5 straps 0.024 um from where columns 0 and 2 do.
+     - low
+     - The columns stand on pitches of 124.176 um and 124.224 um in turn. The partition's pin order keeps every pin at least 0.17 um clear of the straps at both offsets.
+     - Router: 0 violations and every pin with an access point at all eight placements (``runs/jsu_top_route_2.rst``). Sign-off ``routing`` and ``drc`` of the 1.1 top are still to run.
+   * - D5
+     - A partition of 112.338 um by 89.64 um (10,069.98 um2) would meet the bound of 10,070 um2 yet exceed release 1.0's 10,069.53 um2.
+     - low
+     - No failure, since the locked goal is at most 10,070 um2. The partition is fixed at 112.32 um by 89.64 um (10,068.4 um2).
+     - Sign-off ``goals`` of the partition (``runs/jsu_sector_signoff_8.rst``) and of the top's die area (``runs/jsu_top_route_2.rst``)

@@ -1,13 +1,13 @@
 Partition floorplan
 ===================
 
-The partition ``jsu_sector`` is a rectangle whose signal pins all lie on its
-south edge, the edge that faces the spine of ``jsu_top``. Its seven SRAMs stand
-along the other three edges, and the fill engine sits in the middle, where it
-reaches every register file. The floorplan is made by
-``flow/jsu_sector/floorplan.tcl``, which finds every object by query and
-derives the core size from the synthesized netlist. You rebuild it with
-``make floorplan``.
+The partition ``jsu_sector`` is a rectangle of 112.32 um by 89.64 um
+(10,068.4 um2) whose signal pins all lie on its south edge, the edge that faces
+the spine of ``jsu_top``. The outline is fixed for release 1.1, so that the
+top's two partition rows give a die of 2 to 1 by themselves (see "Outline"
+below). The floorplan is made by ``flow/jsu_sector/floorplan.tcl``, which
+finds every object by query and derives the core from the synthesized netlist
+and the SRAM arrangement. You rebuild it with ``make floorplan``.
 
 SRAMs
 -----
@@ -19,76 +19,85 @@ SRAMs
      - Instances
      - Place
      - Orientation
+   * - Tower map, ``fakeregfile_128x64``
+     - ``u_tower_map.g_bank[0]`` to ``[3]``
+     - West column and the pair's west half, flush with the north edge
+     - West column MY, pins east; pair's west half R0, pins west
    * - Frontier queue, ``fakeregfile_128x64``
      - ``u_fill_engine.u_queue.*``
-     - Top slot of the west and east columns
-     - West MY, east R0
-   * - Tower map, ``fakeregfile_128x64``
-     - ``u_tower_map.*``
-     - Middle and bottom slots of both columns
-     - West MY, east R0
+     - Pair's east half, flush with the north edge
+     - MY, pins east
    * - Cluster table, ``fakeram7_64x256``
      - ``u_cluster_table.*``
-     - Middle of the north edge
-     - MY, pins facing east
+     - South-east corner, flush with the south and east edges
+     - R0, pins west
 
 A register file is 8.36 um wide and 33.6 um high with all its pins on one long
-edge, so each column of three is 100.8 um high, and the orientations turn every
-pin edge towards the middle of the core. The cluster table (33.25 um wide and
-46.8 um high) stands upright, and MY turns its pin edge to the east, towards
-the moment accumulator, the link logic and the ``cluster_*`` pins on the east
-half of the south edge. Every SRAM is flush with the core edges that it
-touches, so no row narrower than 14 um is left beside it, and each keeps a halo
-of 2 um free of rows on its inner sides. The register files are abutted within
-a column.
+edge. The macros stand upright (R0 or MY, never R90), because M4 runs east and
+west and enters a pin only along M4 from outside its edge. Turned by R90 the
+table's pins would face south, and the router finds no access to any of them.
 
-The table must not be turned by R90 so that its pins face the south edge. Its
-LEF covers the whole macro with an M4 obstruction, and its pins are short M4
-stubs on one edge, so a pin can only be entered along M4 from outside that
-edge. Turned by R90 the pins lie on the south edge while M4 runs east and west,
-and the router finds no access to any of them. Upright, M4 enters every pin
-straight from the east.
+The six register files stand in three columns of two (67.2 um), all flush with
+the north edge:
 
-All SRAM pins are M4 rectangles one track (24 nm) high, and the router reaches
-none that lies between two M4 tracks (0.048 um pitch, 0.012 um offset). The
-lowest pin of both SRAMs is centred 0.060 um above the macro's origin, so an
-SRAM placed upright or mirrored by MY has its pins on the tracks when its
-origin lies on a multiple of 0.048 um. Both heights are multiples of 0.048 um,
-so the row count is chosen to put the north edge of the core on that grid
-(see below). The floorplan fails if any SRAM pin lies off the tracks, and the
-detailed route runs the router's pin access on every instance before it
-starts.
+* one column on the west edge, pins facing east;
+* a pair, back to back, whose west half faces the west column across a
+  channel of 14.8 um and whose east half faces the core east of the pair.
 
-All SRAMs stand upright, so their M4 supply bars cross the M5 straps, and they
-are joined to the grid from M5.
+The loader writes the four tower-map banks from the channel, which holds the
+``tower_*`` pins' logic below it, and the fill engine, its visited bitmap and
+the seed bitmaps take the core east of the pair, which the two frontier-queue
+banks face. The cluster table stands in the south-east corner with its pin edge
+facing west. Its read data leaves on the lowest 12 um of that edge, right
+beside the ``cluster_data`` pins, which end at the table's halo. The link's
+registers therefore sit between the table and the pins: the routed layout
+drives each ``cluster_data`` pin from a cell 5.3 um away on average (21.2 um
+at most), against about 36 um in release 1.0.
+
+Every macro is flush with the core edges that it touches, the pair's halves
+stand 0.072 um apart, and each keeps a halo of 2 um free of rows on the sides
+that face the core. No row narrower than 14 um is left beside a macro, because
+such a row gets no tap.
+
+The router reaches an SRAM's M4 pins (one track, 24 nm, high) only from the M4
+tracks (0.048 um pitch, 0.012 um offset). The lowest pin of both SRAMs is
+centred 0.060 um above the macro's origin, so the script puts each origin on a
+multiple of 0.048 um, moving it into the core by less than a track where the
+core edge is off that grid. The floorplan fails if any SRAM pin lies off the
+tracks.
+
+Along x, a register file's pin edge must also sit at the right place on the
+0.144 um common pitch of the M3 and M5 tracks. With the pair's west edge at
+42.768 um, on a multiple of that pitch, the detailed route left 1,741
+violations (corner spacing, end-of-line and shorts on M4) at the pair's pin
+edges and none at the west column's. The script therefore puts every pin
+edge facing east 0.080 um and every pin edge facing west 0.136 um past a
+multiple of 0.144 um, the places of the west column and of the east column of
+release 1.0, where every pin was reached. That is why the pair's halves stand
+0.072 um apart. All SRAMs stand upright, so their M4 supply bars cross the M5
+straps, and they are joined to the grid from M5.
 
 Core size
 ---------
 
-The core is sized for a starting utilization of 52%, counted as the area of the
-standard cells, with every flop taken as its scan twin and the taps included,
-over the area of the rows, which is the core less the SRAMs, their halos and
-the strips that get no rows. The script proceeds as follows:
+Starting utilization is the area of the standard cells, with every flop taken
+as its scan twin and the taps included, over the area of the rows, which is the
+core less the SRAMs and their halos. The target is 52%.
+
+The arrangement exposes 306.7 um of macro edge to the core: 75.6 um for the
+west column (east side and foot), 151.1 um for the pair (both long sides and
+the foot) and 80.1 um for the table (west and north sides). Release 1.0 held
+52% with 345 um. With a 2 um halo on those edges, the SRAMs and halos keep
+3,870.9 um2 out of the rows. The script proceeds as follows:
 
 1. It sums the cell area of the netlist, taking each DFFHQN flop as the SDFH
    flop that replaces it after the floorplan.
-2. It takes the die width from the top. The top's columns stand 108 um apart
-   (20 of its 5.4 um strap pitches), and the channel between two columns takes
-   11.88 um, so the die is 96.12 um wide and the core, inside four rows of
-   margin, 93.96 um. The floorplan fails if that core is wider than the 106.9
-   um that keeps the middle of the core within 50 um of every register file.
-3. It sizes the core for 52% in an even number of 0.27 um rows. A strip
-   between the table and a column that is narrower than 14 um gets no rows and
-   counts with the halos.
-4. It takes the row count nearest that size that puts the SRAM pins on the M4
-   tracks. With a margin of four rows below the core this means a row count
-   of 4 modulo 8, at most four rows from the count for 52%. The floorplan fails
-   if the core is lower than a bank column (100.8 um). A column may end less
-   than its 2 um halo above the core's south edge, where the halo only blocks
-   the lowest rows beside it.
-
-For the netlist of the run recorded in ``runs/jsu_sector_signoff_4.rst`` the
-figures were these:
+2. It takes the core width from the die, less the side margins of 1.08 um
+   (four rows), so 110.16 um.
+3. It sizes the core for 52% with the keep-out above, in an even number of
+   0.27 um rows, with equal margins north and south. The floorplan fails if
+   that needs more rows than the die holds. Any shortfall would come out of
+   the margins, never out of a larger outline.
 
 .. list-table::
    :header-rows: 1
@@ -96,27 +105,27 @@ figures were these:
    * - Quantity
      - Value
    * - Standard cells with scan twins
-     - 2,938 um2 (3,874 flops)
-   * - SRAMs and halos, as estimated
-     - 3,948 um2
+     - 2,936.9 um2 (3,874 flops)
+   * - SRAMs and halos
+     - 3,870.9 um2, 306.7 um of exposed edge
    * - Rows for 52%
-     - 383.4
+     - 324.3
    * - Core
-     - 93.96 um by 102.60 um, 380 rows
-   * - Die, with four rows of margin on every side
-     - 96.12 um by 104.76 um, 388 rows
-   * - Strips beside the table
-     - 18.0 um, with rows
-   * - Starting utilization, measured over the rows
-     - 52.3% (2,977 um2 of cells and taps over 5,689 um2 of rows)
+     - 110.16 um by 87.48 um, 324 rows
+   * - Margins
+     - 1.08 um on every side
+   * - Die
+     - 112.32 um by 89.64 um, 332 rows
+   * - Starting utilization, measured over the rows (``make check``)
+     - 51.8% (2,979 um2 of cells and taps over 5,748 um2 of rows)
 
-The row count of 388, four rows above the count for 52%, gave 50.6% in the
-runs up to ``runs/jsu_sector_signoff_3.rst``, because the script then took the
-first aligned count upwards rather than the nearest one.
-
-The margin of four rows between core and die keeps the M5 straps clear of the
-pins. The die height is an even number of rows, so the partition can be placed
-both upright (R0) and mirrored (MX) on the same row grid of the top.
+The row count is 324. The arrangement needs no more core than the four-row
+margins leave, so no margin is narrowed. An arrangement that exposes more edge
+(up to 508 um for three columns that all face the engine) would have needed
+one or two rows of margin on each side. The margin of four rows keeps the M5
+straps clear of the pins, and the die height of 332 rows is even, so the
+partition can be placed both upright (R0) and mirrored (MX) on the row grid of
+the top.
 
 Fill engine
 -----------
@@ -124,22 +133,31 @@ Fill engine
 The cells of ``u_fill_engine`` and ``u_seed_finder``, which hold the visited
 bitmap and the seed bitmaps, are placed without a region. The placer closes a
 region to every cell outside its group, and flat synthesis names only the
-registers after their module. A region of the engine's registers therefore
-shuts out the logic that feeds them and the clock tree's leaves, and that
-logic piles up along the region's edges. Earlier floorplans with a region
-overflowed the global route in bands along those edges, while the same
-floorplan without it routes with no overflow. The engine and its own logic
-(about 11,000 cells and 79% of the cell area) are too large for a region that
-leaves the rest of the partition room.
+registers after their module, so a region shuts out the logic that feeds the
+registers and the clock tree's leaves. That logic then piles up along the
+region's edges. Earlier floorplans with a region overflowed the global route
+in bands along those edges.
+
+The first arrangement of this outline put the pair between the fill engine and
+the table's channel, with the queue banks facing the engine from the west
+column and the pair's west half. That left the engine 29 um between two bank
+columns, narrower than the visited bitmap needs, and the placer spread the
+bitmap over both sides of the pair (768 flops, x from 15 to 87 um, 378 of them
+east of the pair). The loop's wires then crossed the pair. The routed loop
+kept +62.9 ps at SS (``runs/jsu_sector_route_3.rst``), and +46.6 ps in a first
+run with the pair 0.144 um further west, whose layout was not kept (that
+run's figures come from its logs). In the
+present arrangement the engine has the 64 um east of the pair to itself (the
+bitmap spans x from 47 to 94 um), and the loop keeps +92.6 ps at SS and
++33.9 ps of hold at FF, against +81.2 ps and +29.2 ps in release 1.0
+(``runs/jsu_sector_route_4.rst``).
 
 A reach of 50 um from the engine's centre to every register file guides the
-placement, and ``make check`` reports it as a figure. The requirement itself is
-the one-cycle test-and-set, so the check holds the frontier-to-visited loop's
-slack on the routed and extracted partition instead. Without a region the
-bitmaps take the free rows west of the table, because the table's logic fills
-those to its east. In the layout of release 1.0 the centre lies 56.9 um from
-the east queue bank, while the loop keeps +81.2 ps of setup slack at SS and
-+29.2 ps of hold slack at FF (``make check``, ``runs/jsu_sector_signoff_6.rst``).
+placement, and ``make check`` prints it as a figure. The requirement itself is
+the one-cycle test-and-set, so the check holds the loop's slack on the routed
+and extracted partition instead. The engine's centre lies 24 um from both
+queue banks, 32 um from the pair's tower-map banks and 59 um from the west
+column's, whose read data crosses the pair on M5 and M6.
 
 Pins
 ----
@@ -149,9 +167,13 @@ tracks), in one order from west to east: ``scan_in``, ``scan_en``, ``rst_n``,
 ``tower_first``, ``tower_valid``, ``tower_data`` (bit 95 first),
 ``cfg_seed_class``, ``cfg_grow_class``, ``clk``, ``cluster_ready``,
 ``cluster_valid``, ``cluster_end``, ``cluster_status``, ``cluster_data`` (bit
-159 first) and ``scan_out``. Positions under the M5 straps are skipped. The same
-order serves all eight placements, because a mirror about the x axis keeps the
-order along the edge.
+159 first) and ``scan_out``. The order ends 1 um west of the table's halo, at
+x = 73.308 um, and starts at 12.7 um. Positions from 0.1 um to 0.85 um past
+each M5 strap pitch, counted from the core edge, are skipped. That keeps every
+pin at least 0.17 um clear of the partition's own M5 straps and of the
+spine's, which the alternating column pitch of the top shifts by 0.024 um in
+columns 1 and 3. The same order serves all eight placements, because a mirror
+about the x axis keeps the order along the edge.
 
 Power and routing
 -----------------
@@ -196,8 +218,10 @@ Checks
 
 ``make check`` runs ``scripts/check_floorplan.py`` on the floorplan and the
 placed DEF. It holds the starting utilization to 52% within 2 points, the SRAM
-orientations (the table R0 or MY, so that its pins face west or east), edges
-and halos, the pin edge,
+arrangement (three bank columns, every macro upright with its pins facing east
+or west, its back on a core edge or on another macro's back, at least 14 um of
+rows and two halos in front of its pin edge, banks flush with the north edge
+or stacked, the table flush with the south edge), halos, the pin edge,
 layer and bit order, the even row count, the four chains and their balance,
 the buffer tree of the scan enable, the routing and supply layers, and the
 share of SLVT cells, which must stay under ``slvt_limit`` (25%) of the placed
@@ -250,18 +274,32 @@ um, and the M5 straps take 7% of M5, which leaves 28. A channel is sized with
 The channel between columns 2 and 3 carries the 257 bits of the pass-through
 across the south row and out through the north row. At 27 tracks per um they
 need 9.52 um, and the halos on both sides bring that to 11.68 um. The column
-pitch is rounded up to a multiple of the 5.4 um strap pitch, so that the top's
-M5 straps in the spine line up with the partition's own, which its pins keep
-clear of. All three channels have the width that results.
+pitch is rounded up to a multiple of the 5.4 um strap pitch, 124.2 um (23
+pitches), so that the top's M5 straps in the spine line up with the
+partition's own, which its pins keep clear of.
+
+A partition's pins are on the top's M5 tracks only where its x is a whole
+number of M5 pitches (0.048 um), and 124.2 um is 2,587.5 of them. Each column
+therefore stands on the last M5 track at or before its place on the strap
+pitch: 0, 124.176, 248.400 and 372.576 um from the first column. The pitches
+alternate between 124.176 um and 124.224 um, and the channels between
+11.856 um and 11.904 um. Columns 1 and 3 see the spine's M5 straps 0.024 um
+further east than columns 0 and 2 do, and the partition's pin order keeps
+every pin at least 0.17 um clear of both places (see "Pins" above). The
+routed top has no violation and every pin an access point at all eight
+placements (``runs/jsu_top_route_2.rst``).
 
 The spine is sized for the wires that cross it just east of the collector,
 where they are most. These are the links of the four east partitions (1,092
 nets in the synthesized netlist), the jet path's inputs (235 bits) and the
 register bus between the AXI slave and the register files (136 bits), 1,463
 in all. At 26 tracks per um they need 56.3 um. The top's cells, with every
-flop taken as its scan twin, need 41.9 um at 50% utilization. The spine is
-given at least 60 um, to leave room for the wiring of its own logic, and
-rounded up to an even number of rows.
+flop taken as its scan twin, need 36.3 um at 50% utilization over the wider
+rows. The spine is given at least 60 um, to leave room for the wiring of its
+own logic, and rounded up to an even number of rows: 60.48 um, as in release
+1.0, whose routed spine carried these crossings with no overflow in the global
+route. The estimate of 1,600 crossings in the plan is replaced by the count
+from the netlist above.
 
 .. list-table::
    :header-rows: 1
@@ -269,46 +307,49 @@ rounded up to an even number of rows.
    * - Quantity
      - Value
    * - Partition, routed abstract
-     - 96.12 um by 104.76 um
-   * - Column pitch and channel
-     - 108.00 um, 11.88 um
+     - 112.32 um by 89.64 um
+   * - Column pitch and channels
+     - 124.176 um and 124.224 um in turn, channels 11.856 um and 11.904 um
    * - Spine
      - 60.48 um, 224 rows
    * - First column's offset from the core edge
      - 0.024 um, onto the M5 tracks
    * - Partition rows
-     - 420.174 um (7,781 sites) wide
+     - 484.92 um (8,980 sites) wide
    * - Core
-     - 542.16 um by 270.00 um
+     - 484.92 um by 239.76 um
    * - Die, with four rows of margin on every side
-     - 544.32 um by 272.16 um, 2.0 to 1
+     - 487.08 um by 241.92 um (117,834 um2), 2.01 to 1
    * - Top cells with scan twins, at the floorplan
      - 8,798 um2
 
 The partition's pins stand on the M5 tracks of its own die, and M5 tracks
-start at the same offset (0.012 um, 0.048 um pitch) in both dies. A pin is on
-a track of the top only where its partition's x is a whole number of M5
-pitches, so the first column stands 0.024 um east of the core edge (1.104 um
-is 23 pitches) and the core is one site wider. The column pitch of 108 um is
-2,250 pitches. With the columns at 1.08 um, detailed routing found no access
-point for 2,264 pins (``runs/jsu_top_route_1.rst``). The floorplan fails if
-the column pitch is no multiple of the pin layer's pitch.
+start at the same offset (0.012 um, 0.048 um pitch) in both dies, so the first
+column stands 0.024 um east of the core edge (1.104 um is 23 pitches). With
+the columns at 1.08 um, detailed routing found no access point for 2,264 pins
+(``runs/jsu_top_route_1.rst``). The floorplan fails if a channel is wider than
+12 um or narrower than the pass-through needs.
 
 Outline
 -------
 
-The outline is 544.32 um by 272.16 um, an aspect of 2 to 1. Two rows of
-partitions and the spine fix the height. Four columns with channels of at
-most 12 um fill only 420.17 um of the width, because the partition is taller
-than it is wide, so the core is widened to twice the die's height east of the
-partition rows (``die_aspect`` in ``flow/jsu_top/settings.tcl``), beside the
-``jet_*`` and ``s_axi_*`` pins. The placer keeps the jet path and the AXI
-slave in the spine, nearest the collector, so this east end of about 122 um
-by 270 um holds only the wires to those pins, taps and the power grid. It is
-the price of the chip's outline, and no cell is added to fill it.
+The outline of release 1.1 is 487.08 um by 241.92 um (117,834 um2), an
+aspect of 2.01 to 1. Two rows of partitions and the spine fix the height,
+2 x 89.64 + 60.48 + 2 x 1.08 um. The four columns fix the width,
+372.576 + 112.32 + 0.024 + 2 x 1.08 um, which exceeds twice the height, so
+the core takes the partition rows' width (``die_aspect`` in
+``flow/jsu_top/settings.tcl`` only widens a core that is narrower). The spine
+runs the full width, and its east end, where the placer keeps the jet path
+and the AXI slave, meets the east edge with the ``jet_*`` and ``s_axi_*``
+pins. The project's configuration bounds the die at 120,000 um2
+(``signoff/jsu_top.toml``), below the locked bound of 148,143 um2.
 
-An outline of 422.334 um by 276.48 um (1.53 to 1), which the partition rows
-alone give, was used from RTL freeze up to ``runs/jsu_top_signoff_4.rst``.
+Release 1.0 had a partition of 96.12 um by 104.76 um, taller than wide,
+because its register files stood in two columns of three (100.8 um). Its four
+columns filled only 420.17 um, and the core was widened to 2 to 1 east of
+them: a die of 544.32 um by 272.16 um (148,142 um2), whose east end of about
+122 um by 270 um held only wires, taps and the grid. Release 1.1 recovers
+20.5% of that die.
 
 Regions
 -------
@@ -338,7 +379,7 @@ is inclusive: other cells may be placed in it too.
 
 The pass-through's group also takes every cell whose signal nets reach only
 the group and the ``trk_`` ports, at the floorplan and again after design
-repair: the inverters behind the SDFH stages and the buffers on the 108 um
+repair: the inverters behind the SDFH stages and the buffers on the 90 um
 wires from the pins. Left outside, about 1,400 of them were placed just east
 of the region and overflowed the global route by 54 tracks along its edge
 (``runs/jsu_top_route_1.rst``).
@@ -404,7 +445,7 @@ Power grid
    * - M7
      - Groups of two VSS and two VDD straps, each 0.608 um (the deck allows
        M7 no wider than 0.64 um), 0.2 um apart within a net and 0.256 um
-       between the nets, five groups a column (21.6 um pitch), one group
+       between the nets, five groups a column (24.84 um pitch), one group
        astride each partition's centre line
      - Over the partitions, across the spine and over the east end; in each
        channel only the pair that pdngen adds to join the channel's M6 straps
@@ -448,10 +489,10 @@ the drop analysis each bump is modelled as four feed points on every M9 strap
 of its net that lies under it. ``make bumps`` writes them with
 ``scripts/bumps.py`` into ``flow/jsu_top/bumps.toml``, which the sign-off
 configuration includes. The script fails if a bump has no strap under it. For
-the floorplan above it lays 176 VDD and 175 VSS bumps, with 1,872 and 1,860
+the floorplan above it lays 144 VDD and 144 VSS bumps, with 1,512 and 1,536
 feed points.
 
-A field that repeats over every partition column (five bump columns a 108 um
+In release 1.0 a field that repeats over every partition column (five bump columns a 108 um
 column, 0.75 um east of each partition's centre line) was tried for the VSS
 drop. It lowered VDD from 0.879% to 0.674% but raised VSS from 1.127% to
 1.141%, so the chessboard stays (``runs/jsu_top_signoff_6.rst``).

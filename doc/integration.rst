@@ -1,14 +1,18 @@
 Integration
 ===========
 
-``jsu_top`` is handed to chip integration as a hard block of 544.32 um by
-272.16 um. It routes signals up to M7 and carries its supply on M8 and M9
+``jsu_top`` is handed to chip integration as a hard block of 487.08 um by
+241.92 um. It routes signals up to M7 and carries its supply on M8 and M9
 straps, which the chip's bumps feed from above. Each of its edges faces one
 neighbour. This page tells you how to place, power, clock, test and time it.
-Its figures come from release 1.0 (``runs/release_1_0.rst``), whose layouts
-are those of ``runs/jsu_sector_signoff_6.rst`` and ``runs/jsu_top_signoff_7.rst``,
-and from the later runs on the same layouts, ``runs/jsu_sector_signoff_7.rst``
-and ``runs/jsu_top_signoff_8.rst``.
+The outline, the pins, the abstracts and the pin orders are those of the
+release 1.1 layouts (``runs/jsu_sector_route_4.rst``,
+``runs/jsu_top_route_2.rst``), and what changed from release 1.0 for the chip
+is listed at the end of this page. The top of release 1.1 has not yet had its
+whole sign-off run, so the clock, power and budget figures below that name a
+sign-off run are still those of release 1.0 (``runs/release_1_0.rst``,
+``runs/jsu_top_signoff_8.rst``), and the block is not signed off at this
+outline.
 
 Views
 -----
@@ -74,28 +78,28 @@ declare. Pins on an edge alternate between two layers.
      - Link receivers
      - ``tower_data[511:0]``, ``tower_valid``, ``tower_first`` (514 pins)
      - West, M4 and M6
-     - y 111.23 to 158.93
+     - y 96.11 to 143.31
    * - ``global_decision.csv``
      - Global decision block
      - ``jet_*`` (67 pins) and ``trk_out_*`` (257 pins)
      - East, M4 and M6; north, M5 and M7
-     - y 124.96 to 133.40; x 314.32 to 323.96
+     - y 109.84 to 118.28; x 362.89 to 372.54
    * - ``track_correlator.csv``
      - Track correlator
      - ``trk_in_*`` (257 pins)
      - South, M5 and M7
-     - x 314.32 to 323.96
+     - x 362.89 to 372.54
    * - ``axi_master.csv``
      - AXI4-Lite master
      - ``s_axi_*`` (106 pins)
      - East, M4 and M6
-     - y 133.52 to 146.94
+     - y 118.42 to 132.05
    * - ``chip_control.csv``
      - Clock, reset and test control
      - ``clk`` and ``axi_clk``; ``rst_n``, ``scan_en``, ``scan_in[11:0]``,
        ``scan_out[11:0]``; ``axi_rst_n``
      - South, M7; west, M4 and M6; east, M6
-     - x 210.83 and 211.47; y 158.51 to 160.85; y 147.09
+     - x 243.22 and 243.86; y 143.39 to 145.68; y 132.11
 
 ``tower_data`` carries link k on bits 64k+63 to 64k. The track bus keeps the
 same bit order on the south and north edges, so the correlator and the
@@ -423,6 +427,61 @@ What was not checked
   simulation only.
 - The IR drop is static, from ideal bump sources. No dynamic drop or
   electromigration was analysed.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 lays the same RTL out on a wider and lower partition. Names,
+clocks, modes, constraints, port budgets and the order of the pins along each
+edge are those of release 1.0. What the chip sees changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Die of ``jsu_top``
+     - 544.32 um by 272.16 um (148,142 um2)
+     - 487.08 um by 241.92 um (117,834 um2)
+   * - East edge (``jet_*``, ``s_axi_*``, ``axi_rst_n``)
+     - x 544.32 um
+     - x 487.08 um
+   * - North edge (``trk_out_*``)
+     - y 272.16 um
+     - y 241.92 um
+   * - ``tower_*`` band on the west edge
+     - y 111.23 to 158.93 um
+     - y 96.11 to 143.31 um
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` on the west edge
+     - y 158.51 to 160.85 um
+     - y 143.39 to 145.68 um
+   * - ``jet_*`` on the east edge
+     - y 124.96 to 133.40 um
+     - y 109.84 to 118.28 um
+   * - ``s_axi_*`` on the east edge
+     - y 133.52 to 146.94 um
+     - y 118.42 to 132.05 um
+   * - ``axi_rst_n`` on the east edge
+     - y 147.09 um
+     - y 132.11 um
+   * - ``clk`` and ``axi_clk`` on the south edge
+     - x 210.83 and 211.47 um
+     - x 243.22 and 243.86 um
+   * - ``trk_in_*`` (south) and ``trk_out_*`` (north), the pass-through channel
+     - x 314.32 to 323.96 um
+     - x 362.89 to 372.54 um
+   * - Partition abstract ``jsu_sector.lef``
+     - 96.12 um by 104.76 um, pins from the middle of the south edge
+     - 112.32 um by 89.64 um, pins from x 12.7 to 73.3 um on the south edge, in the same order
+   * - Supply bumps (VDD and VSS, 16 um, 40 um pitch each)
+     - 176 and 175
+     - 144 and 144
+
+Every pin order in ``handoff/pins`` is issued again, with the new positions.
+The same chessboard of bumps is laid over the smaller die. The timing views
+of both levels are written again from the new layouts, and their figures in
+this page are those of release 1.1.
 
 Rebuilding
 ----------
