@@ -271,3 +271,43 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged, 523 of 1,540 windows in three draws
      - 10,345
      - 68,488
+   * - `jsu_sector_route_3 <jsu_sector_route_3.rst>`_
+     - jsu_sector
+     - release 1.1, first arrangement, final layout (loop +62.9 ps, the bitmap split by the pair)
+     - +42.0
+     - 0
+     - +10.5
+     - 0
+     - 0 (router)
+     - not recorded
+     - 22,787
+   * - `jsu_sector_route_4 <jsu_sector_route_4.rst>`_
+     - jsu_sector
+     - release 1.1 layout (loop +92.6 ps at SS, +33.9 ps at FF)
+     - +30.9
+     - 0
+     - +13.7
+     - 0
+     - 0 (router)
+     - not recorded
+     - 22,890
+   * - `jsu_top_route_2 <jsu_top_route_2.rst>`_
+     - jsu_top
+     - release 1.1 layout, 487.08 by 241.92 um, final layout; no sign-off run yet
+     - +7.0
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - not recorded
+     - 70,729
+   * - `jsu_sector_signoff_8 <jsu_sector_signoff_8.rst>`_
+     - jsu_sector
+     - release 1.1, whole sign-off run with ``--record`` (pass)
+     - +37.3
+     - 0
+     - +13.7
+     - 0
+     - 0 judged, 36 of 108 windows
+     - 3,282
+     - 22,890

@@ -2,18 +2,18 @@ name,figure,value
 jsu_sector,bench_dropped_records,0
 jsu_sector,bench_event_interval_cycles,432
 jsu_sector,bench_latency_cycles,197
-jsu_sector,cell_area_um2,3256.06
-jsu_sector,core_area_um2,7512.78
-jsu_sector,die_area_um2,10069.5
+jsu_sector,cell_area_um2,3282.05
+jsu_sector,core_area_um2,9636.8
+jsu_sector,die_area_um2,10068.4
 jsu_sector,excepted_endpoints,0
 jsu_sector,exceptions,2
-jsu_sector,hold_slack_ns,0.014181
+jsu_sector,hold_slack_ns,0.013709
 jsu_sector,period_ns,1.0396
-jsu_sector,power_mw,49.8434
-jsu_sector,setup_slack_ns,0.029846
+jsu_sector,power_mw,49.9534
+jsu_sector,setup_slack_ns,0.037305
 jsu_sector,synth_cells,18921
 jsu_sector,timed_endpoints,16950
-jsu_sector,wire_length_um,179569
+jsu_sector,wire_length_um,163462
 jsu_top,bench_dropped_records,0
 jsu_top,bench_event_interval_cycles,432
 jsu_top,bench_latency_cycles,197
