@@ -481,7 +481,10 @@ two 0.608 um straps a net drop 1.026% on VDD and 0.782% on VSS
 (``runs/jsu_top_signoff_4.rst``). On the 2 to 1 die the same grid drops
 0.880% on VDD and 1.128% on VSS (``runs/jsu_top_signoff_5.rst``), because the
 bump field is centred on the wider die and its pads stand at other places over
-the partitions. VSS then keeps only 0.07 points of the 1.2%.
+the partitions. VSS then keeps only 0.07 points of the 1.2%. On the release 1.1 die the same
+grid and chessboard drop 1.245% on VDD and 1.145% on VSS, over the 1.2% on
+VDD, with the worst point on each partition's centre line and 0.99% to 1.25%
+by column (``runs/jsu_top_route_2.rst``). That item is open.
 
 The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
 for each net, the two nets interleaved on a 20 um grid like a chessboard. For

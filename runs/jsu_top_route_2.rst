@@ -107,3 +107,44 @@ The channels and the alternating pitches were judged at the detailed route:
 every pin of the eight partitions has an access point and the route has no
 violation, with the partition's pins kept 0.17 um or more from the spine's
 M5 straps at both offsets (D4 in ``doc/design_review.rst``).
+
+Drop analysis
+-------------
+
+``signoff run signoff/jsu_top.toml -j 6 --only power,ir,goals,placement``
+on this layout, with the partition's power from ``runs/jsu_sector_signoff_8.rst``,
+gave 421.6 mW on the workload and failed the drop on VDD::
+
+  FAIL  ir           1 of 2 items passed, 972 s
+          fail drop/VDD: 1.2454 % (at most 1.2), 8.72 mV at u_sector_3 (181.44, 45.543)
+  goals pass 1.1783e+05 (at most 1.2e+05)
+
+VSS dropped 1.145% at ``u_sector_4``. The worst point of every partition lies
+on its centre line, where the analysis feeds its current into the M6 supply
+pins, and the drop there differs by column, from 0.99% to 1.25% on VDD and
+0.69% to 1.15% on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - VDD
+     - VSS
+   * - ``u_sector_0``, ``u_sector_1`` (column 0)
+     - 1.022%, 1.059%
+     - 0.912%, 0.768%
+   * - ``u_sector_2``, ``u_sector_3`` (column 1)
+     - 1.165%, 1.245%
+     - 1.129%, 0.954%
+   * - ``u_sector_4``, ``u_sector_5`` (column 2)
+     - 0.989%, 1.136%
+     - 1.145%, 0.972%
+   * - ``u_sector_6``, ``u_sector_7`` (column 3)
+     - 0.996%, 1.155%
+     - 0.945%, 0.694%
+
+The grid and the bump chessboard are those of release 1.0, laid over the new
+column pitch of 124.2 um, so each centre line sees its nearest VDD and VSS
+bumps at another offset. The item stands in ``signoff/pending``. The fix,
+bumps or M7 groups placed from each column's centre line, was not tried in
+this run.
