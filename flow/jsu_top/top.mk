@@ -42,7 +42,7 @@ $(TOP)/4_groute.odb: $(TOP)/3_place.odb flow/jsu_top/groute.tcl scripts/congesti
 
 # feed points of the bumps on the M9 straps
 bumps: $(TOP)/2_floorplan.odb
-	python3 scripts/bumps.py $(TOP)/2_floorplan.def flow/jsu_top/bumps.toml
+	python3 scripts/bumps.py $(TOP)/2_floorplan.def $(VIEWS)/jsu_sector.lef jsu_sector flow/jsu_top/bumps.toml
 
 # Stages after placement, on the views of the routed partition at both corners
 TOP_LATE_FLOW = flow/setup_corners.tcl flow/libraries.tcl flow/jsu_top/settings.tcl flow/jsu_top/route_settings.tcl \
