@@ -162,6 +162,11 @@ Changes found in layout
      - medium
      - The pair moves east in steps of 0.144 um until each half lies under two whole pairs of straps (``straps_over`` in ``flow/jsu_sector/floorplan.tcl``).
      - ``runs/jsu_sector_route_4.rst``, ``runs/jsu_sector_signoff_8.rst``
+   * - L6
+     - The chessboard of bumps of release 1.0, laid over the release 1.1 die, put the nearest pads at four different offsets from the four columns' centre lines, where the drop analysis feeds each partition's current in. The top's VDD drop was 1.245% of the 1.2% limit at ``u_sector_3``, and the partitions' worst drops spread over 0.26 points.
+     - high
+     - Each partition column gets a field of five pad columns 20 um apart, centred on its centre line, with twelve rows 20 um apart (``scripts/bumps.py``, ``doc/floorplan.rst``, "Power grid"). The field is derived from the placed partitions, so it follows any column pitch.
+     - Sign-off ``ir`` of the top: 1.07% on VDD and 0.91% on VSS (``runs/jsu_top_signoff_9.rst``)
 
 Release 1.1 outline
 -------------------

@@ -484,21 +484,69 @@ bump field is centred on the wider die and its pads stand at other places over
 the partitions. VSS then keeps only 0.07 points of the 1.2%. On the release 1.1 die the same
 grid and chessboard drop 1.245% on VDD and 1.145% on VSS, over the 1.2% on
 VDD, with the worst point on each partition's centre line and 0.99% to 1.25%
-by column (``runs/jsu_top_route_2.rst``). That item is open.
+by column (``runs/jsu_top_route_2.rst``), because the chessboard's 20 um grid
+does not repeat at the 124.2 um column pitch: the four centre lines see the
+nearest pads at four different offsets.
 
-The supply enters through VDD and VSS micro-bumps of 16 um, on a 40 um pitch
-for each net, the two nets interleaved on a 20 um grid like a chessboard. For
-the drop analysis each bump is modelled as four feed points on every M9 strap
-of its net that lies under it. ``make bumps`` writes them with
-``scripts/bumps.py`` into ``flow/jsu_top/bumps.toml``, which the sign-off
-configuration includes. The script fails if a bump has no strap under it. For
-the floorplan above it lays 144 VDD and 144 VSS bumps, with 1,512 and 1,536
-feed points.
+The drop analysis's own scripts (``VDD.tcl`` and ``VSS.tcl`` that the
+sign-off wrote for the routed top of commit bf4f948) were run again on the
+same database with other feed points in their place. These exploratory runs
+are not kept as scripts. Their figures are the worst drop at the partitions:
 
-In release 1.0 a field that repeats over every partition column (five bump columns a 108 um
-column, 0.75 um east of each partition's centre line) was tried for the VSS
-drop. It lowered VDD from 0.879% to 0.674% but raised VSS from 1.127% to
-1.141%, so the chessboard stays (``runs/jsu_top_signoff_6.rst``).
+.. list-table::
+   :header-rows: 1
+
+   * - Bump field
+     - VDD
+     - VSS
+   * - Chessboard over the die, 144 and 144 pads (release 1.0's; the
+       sign-off's own figures)
+     - 1.245%
+     - 1.145%
+   * - Five pad columns on each centre line and 20 and 40 um either side of
+       it, 12 rows, VDD on the first row of the centre column, 120 and 120 pads
+     - 1.074%
+     - 0.913%
+   * - The same with the nets swapped
+     - 1.139%
+     - 0.968%
+   * - The same five columns 1.35 um east or west of the centre line
+     - 1.077% and 1.076%
+     - 0.913% and 0.913%
+   * - The same five columns, 11 rows, moved 5 or 9 um north
+     - 1.077% and 1.111%
+     - 1.035% and 0.997%
+   * - The same five columns, 11 rows, moved 5 or 9 um south
+     - 1.258% and 1.201%
+     - 0.936% and 0.980%
+   * - Six pad columns 10, 30 and 50 um either side of each centre line
+     - 1.242%
+     - 1.157%
+
+The partitions' current enters on their centre lines, so a pad column on each
+line serves the partitions of every column alike: with it the eight
+partitions' worst VDD drops lie within 0.07 points of each other and their VSS
+drops within 0.17 (the north row against the south), against 0.26 and 0.45
+points with the chessboard. The supply therefore enters through VDD and VSS micro-bumps of
+16 um, on a 40 um pitch for each net, laid out over each partition column in
+five pad columns 20 um apart, centred on its centre line, and twelve rows
+20 um apart, centred on the core. VDD and VSS alternate like a chessboard,
+with VDD on the first row of the centre column. Between two columns' fields the
+pads stand 44.2 um apart, over the channels. For the drop analysis each bump
+is modelled as four feed points on every M9 strap of its net that lies under
+it. ``make bumps`` writes them with ``scripts/bumps.py`` into
+``flow/jsu_top/bumps.toml``, which the sign-off configuration includes. The
+script takes the centre lines from the placed partitions and the partition's
+abstract, and fails if a bump has no strap under it or lies off the straps'
+extent, or if two pad columns stand less than 20 um apart (seen to fail on a
+floorplan DEF with one partition moved 30 um west). It lays 120 VDD and 120
+VSS bumps, with 1,344 and 1,248 feed points.
+
+In release 1.0 a field that repeats over every partition column (five bump
+columns a 108 um column, 0.75 um east of each partition's centre line) was
+tried for the VSS drop. It lowered VDD from 0.879% to 0.674% but raised VSS
+from 1.127% to 1.141%, so the chessboard stayed in release 1.0
+(``runs/jsu_top_signoff_6.rst``).
 
 Scan
 ----

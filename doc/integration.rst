@@ -342,34 +342,38 @@ Power
 -----
 
 The supply enters through VDD and VSS micro-bumps, 16 um square on a 40 um
-pitch for each net, the two nets interleaved on a 20 um grid like a
-chessboard over the whole core. The drop analysis assumes 176 VDD and 175
-VSS bumps placed so (``flow/jsu_top/bumps.toml``), each over the M9 straps of
-its net, as ideal sources. The 2% static drop per rail is shared as 0.8%
-inside a partition, from its supply pins, and 1.2% at the top, from the bumps.
+pitch for each net. Over each partition column stand five pad columns 20 um
+apart, centred on its centre line, in twelve rows 20 um apart, VDD and VSS
+alternating like a chessboard; between two columns' fields the pads stand
+44.2 um apart, over the channels. The drop analysis assumes 120 VDD and 120
+VSS bumps placed so (``flow/jsu_top/bumps.toml``, drawn in
+``runs/jsu_top_signoff_9_bumps.png``), each over the M9 straps of its net, as
+ideal sources. The 2% static drop per rail is shared as 0.8% inside a
+partition, from its supply pins, and 1.2% at the top, from the bumps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail (``jsu_sector_signoff_6``, ``jsu_top_signoff_7``)
+   * - Rail (``jsu_sector_signoff_8``, ``jsu_top_signoff_9``)
      - Partition (of 0.8%)
      - Top (of 1.2%)
      - Sum (of 2%)
    * - VDD
-     - 0.586%
-     - 0.880%
-     - 1.466%
+     - 0.554%
+     - 1.074%
+     - 1.628%
    * - VSS
-     - 0.585%
-     - 1.128%
-     - 1.713%
+     - 0.552%
+     - 0.913%
+     - 1.465%
 
 The drop of the chip's bumps, package and grid above the M9 straps is not in
-these figures. The block leaves 0.534 points of its 2% unused on VDD and 0.287 on VSS. A
-chip that feeds the block at other places, or with fewer bumps, must repeat
-the drop analysis. The block draws 421.8 mW at TT on the sustained
-workload, with the SRAMs at 1.5 mW for each 128x64 and 2.5 mW for each 64x256
-(estimates).
+these figures. The block leaves 0.372 points of its 2% unused on VDD and 0.535
+on VSS. The analysis feeds each partition's current in on its centre line, so
+the bumps stand over those lines. A chip that feeds the block at other places,
+or with fewer bumps, must repeat the drop analysis. The block draws 421.6 mW
+at TT on the sustained workload, with the SRAMs at 1.5 mW for each 128x64 and
+2.5 mW for each 64x256 (estimates).
 
 Timing views and flat timing
 ----------------------------

@@ -5,7 +5,7 @@ TOP = $(BUILD)/jsu_top
 TOP_FLOW = flow/jsu_top/setup.tcl flow/libraries.tcl flow/jsu_top/settings.tcl $(CONSTRAINTS_jsu_top) $(VIEWS)/jsu_sector_SS.lib
 TOP_ENV = BLOCK=jsu_top VIEWS_DIR=$(VIEWS) OUT_DIR=$(TOP) SDC_FILE=constraints/jsu_top.func.sdc SDC_SCAN_FREE=1
 
-.PHONY: route-jsu_top bumps
+.PHONY: route-jsu_top bumps bump-map
 
 # floorplan, scan swap, partitions, regions, grid and pins
 $(TOP)/2_floorplan.odb: $(TOP)/synth/synth.v flow/jsu_top/floorplan.tcl flow/jsu_top/pdn.tcl flow/jsu_top/pins.tcl flow/jsu_top/passthrough.tcl \
@@ -43,6 +43,11 @@ $(TOP)/4_groute.odb: $(TOP)/3_place.odb flow/jsu_top/groute.tcl scripts/congesti
 # feed points of the bumps on the M9 straps
 bumps: $(TOP)/2_floorplan.odb
 	python3 scripts/bumps.py $(TOP)/2_floorplan.def $(VIEWS)/jsu_sector.lef jsu_sector flow/jsu_top/bumps.toml
+
+# picture of the bump field over the die and the partitions, with a Python that has the klayout module
+BUMP_MAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+bump-map: $(TOP)/2_floorplan.odb
+	$(BUMP_MAP_PYTHON) scripts/bump_map.py $(TOP)/2_floorplan.def $(VIEWS)/jsu_sector.lef jsu_sector $(TOP)/bumps.png
 
 # Stages after placement, on the views of the routed partition at both corners
 TOP_LATE_FLOW = flow/setup_corners.tcl flow/libraries.tcl flow/jsu_top/settings.tcl flow/jsu_top/route_settings.tcl \
