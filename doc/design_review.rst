@@ -194,7 +194,7 @@ views.
      - The new outline moves every pin of the top: the west band, the pass-through channel and the east pins with the east edge.
      - medium
      - The pin orders of all three neighbours and of clock and reset control are written again from the routed layout, and the integration notes list each moved position and the new partition abstract.
-     - ``handoff/pins/*.csv``, written by ``make handoff`` from the 1.1 layout; ``doc/integration.rst`` ("Changes from release 1.0"). The ``rebuilt`` check of the top's whole sign-off run on the 1.1 layouts is still to run.
+     - ``handoff/pins/*.csv``, written by ``make handoff`` from the 1.1 layout; ``doc/integration.rst`` ("Changes from release 1.0"). The ``rebuilt`` check of the top's whole sign-off run held the five pin orders and the views equal to the built ones (``runs/jsu_top_signoff_9.rst``, ``runs/release_1_1.rst``).
    * - D3
      - The spine's derivation (about 1,600 crossing wires at 26 tracks per um) needs 61.5 um, but the plan keeps 60.48 um.
      - low
@@ -204,7 +204,7 @@ views.
      - A 5.4 um strap pitch is 112.5 M5 pitches, so no column pitch in the 11.68 um to 12 um channel range lies on both grids, and columns 1 and 3 see the spine's M5 straps 0.024 um from where columns 0 and 2 do.
      - low
      - The columns stand on pitches of 124.176 um and 124.224 um in turn. The partition's pin order keeps every pin at least 0.17 um clear of the straps at both offsets.
-     - Router: 0 violations and every pin with an access point at all eight placements (``runs/jsu_top_route_2.rst``). Sign-off ``routing`` and ``drc`` of the 1.1 top are still to run.
+     - Router: 0 violations and every pin with an access point at all eight placements (``runs/jsu_top_route_2.rst``). Sign-off ``routing`` and ``drc`` of the 1.1 top pass; three DRC draws judged 399 of 1,225 windows, all clean (``runs/jsu_top_signoff_9.rst``).
    * - D5
      - A partition of 112.338 um by 89.64 um (10,069.98 um2) would meet the bound of 10,070 um2 yet exceed release 1.0's 10,069.53 um2.
      - low

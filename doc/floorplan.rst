@@ -540,7 +540,9 @@ script takes the centre lines from the placed partitions and the partition's
 abstract, and fails if a bump has no strap under it or lies off the straps'
 extent, or if two pad columns stand less than 20 um apart (seen to fail on a
 floorplan DEF with one partition moved 30 um west). It lays 120 VDD and 120
-VSS bumps, with 1,344 and 1,248 feed points.
+VSS bumps, with 1,344 and 1,248 feed points. The top's whole sign-off run
+with this field gives 1.074% on VDD (``u_sector_3``) and 0.913% on VSS
+(``u_sector_0``), the exploratory figures exactly (``runs/jsu_top_signoff_9.rst``).
 
 In release 1.0 a field that repeats over every partition column (five bump
 columns a 108 um column, 0.75 um east of each partition's centre line) was

@@ -5,14 +5,10 @@ Integration
 241.92 um. It routes signals up to M7 and carries its supply on M8 and M9
 straps, which the chip's bumps feed from above. Each of its edges faces one
 neighbour. This page tells you how to place, power, clock, test and time it.
-The outline, the pins, the abstracts and the pin orders are those of the
-release 1.1 layouts (``runs/jsu_sector_route_4.rst``,
-``runs/jsu_top_route_2.rst``), and what changed from release 1.0 for the chip
-is listed at the end of this page. The top of release 1.1 has not yet had its
-whole sign-off run, so the clock, power and budget figures below that name a
-sign-off run are still those of release 1.0 (``runs/release_1_0.rst``,
-``runs/jsu_top_signoff_8.rst``), and the block is not signed off at this
-outline.
+The outline, the pins, the abstracts, the pin orders and every figure below
+are those of the release 1.1 layouts (``runs/jsu_sector_signoff_8.rst``,
+``runs/jsu_top_signoff_9.rst``, ``runs/release_1_1.rst``), and what changed
+from release 1.0 for the chip is listed at the end of this page.
 
 Views
 -----
@@ -116,7 +112,7 @@ from the same source as ``clk``, for example with a flop that toggles on
 ``clk``, and balance the two pins to each other. Both pins stand side by side
 on the south edge. Inside the block the trees add the following insertion
 delays, the mean clock arrival at the port registers in the top's sign-off
-(``runs/jsu_top_signoff_8.rst``), which the timing views include:
+(``runs/jsu_top_signoff_9.rst``), which the timing views include:
 
 .. list-table::
    :header-rows: 1
@@ -126,17 +122,17 @@ delays, the mean clock arrival at the port registers in the top's sign-off
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 401.4
-     - 292.6
-     - 230.1
+     - 440.9
+     - 327.3
+     - 261.3
    * - ``axi_clk``
-     - 394.1
-     - 284.5
-     - 221.0
+     - 430.2
+     - 306.8
+     - 234.9
 
-The port registers lie within 6.6 ps of that mean at every corner. Over
-every ``clk`` register the flow's final report gives 21.3 ps of skew at SS
-and 20.8 ps at FF.
+The port registers lie within 10.4 ps of that mean at every corner. Over
+every ``clk`` register the flow's final report gives 32.5 ps of skew at SS
+(419.5 to 452.1 ps) and 21.7 ps at FF (``runs/jsu_top_signoff_9.rst``).
 
 In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high.
 
@@ -281,8 +277,9 @@ mean clock arrival, hold the other way round. ``make budget-table`` gives the
 smallest figure of the eight instances, with the instance where it lies
 (``u_sector_k`` as k). The functional groups are judged in the functional
 mode, and the scan ports in the shift mode, in which alone they carry data.
-The table comes from the layouts of release 1.0 (``runs/release_1_0.rst``),
-and ``runs/jsu_top_signoff_8.rst`` gives it again.
+The table comes from the layouts of release 1.1 in the clean build of
+``runs/release_1_1.rst``, on the flow's SPEF; on the sign-off's own SPEF
+every figure stays above 0 too (``runs/jsu_top_signoff_9.rst``).
 Every margin is positive, so the set holds at all eight placements, and no
 path passes its budgets and fails flat.
 
@@ -297,46 +294,46 @@ path passes its budgets and fails flat.
      - Hold margin at FF
    * - ``tower`` (func)
      - 311.9
-     - +645.2 (4)
-     - +145.2 (3)
-     - +41.3 (0)
-     - +26.6 (0)
+     - +636.3 (7)
+     - +140.7 (4)
+     - +43.4 (4)
+     - +32.3 (4)
    * - ``cfg`` (func)
      - 311.9
-     - +622.8 (4)
-     - +153.0 (4)
-     - +46.3 (0)
-     - +35.3 (0)
+     - +672.3 (7)
+     - +162.9 (7)
+     - +51.2 (4)
+     - +42.2 (6)
    * - ``reset`` (func)
      - 311.9
-     - +691.0 (5)
-     - +183.6 (5)
-     - +52.0 (7)
-     - +41.5 (7)
+     - +683.7 (4)
+     - +205.3 (7)
+     - +61.3 (4)
+     - +38.8 (0)
    * - ``cluster_ready`` (func)
      - 467.8
-     - +146.0 (6)
-     - +51.4 (6)
-     - +121.4 (4)
-     - +78.8 (4)
+     - +167.7 (1)
+     - +66.9 (1)
+     - +97.9 (4)
+     - +68.1 (4)
    * - ``cluster`` (func)
      - 571.8
-     - +242.7 (7)
-     - +95.5 (6)
-     - +35.1 (3)
-     - +21.7 (3)
+     - +233.4 (7)
+     - +88.7 (6)
+     - +39.2 (2)
+     - +42.2 (2)
    * - ``scan_in`` (shift)
      - 5500.0
-     - +6378.2 (6)
-     - +2130.5 (6)
-     - +28.8 (1)
-     - +21.9 (1)
+     - +6325.2 (7)
+     - +2120.9 (7)
+     - +33.3 (0)
+     - +14.4 (0)
    * - ``scan_out`` (shift)
      - 5500.0
-     - +6437.1 (6)
-     - +2247.1 (6)
-     - +148.2 (0)
-     - +100.3 (0)
+     - +6332.8 (6)
+     - +2162.5 (6)
+     - +94.2 (0)
+     - +43.0 (0)
 
 Power
 -----
@@ -380,20 +377,21 @@ Timing views and flat timing
 
 The top is signed off on the partition's timing views, written from the
 routed partition one corner a session, and ``make flat-timing`` times both
-netlists together with each level's SPEF from the flow. The two agree to
-within the extraction. On the layouts of release 1.0 flat timing reads +8.6
-ps of setup at SS and +11.6 ps of hold at FF on the flow's SPEF, against
-+17.2 ps and +11.0 ps at the top's sign-off. The worst setup path is the same
-top path in both (``u_jet_path.u_assoc.u_phi_divider.g_stage[1].g_pass.den_q[0]``
-to ``quotient[0]``), and so is the worst hold path
-(``u_passthrough.out_data[121]`` to ``middle_data[28]``). On the same
-layouts the flat script, run on the sign-off's own SPEF of both levels, gives
-exactly the top's own figures, +17.2 ps of setup and +11.0
-ps of hold (``runs/jsu_top_signoff_8.rst``), as it did on the layouts of
-``runs/jsu_top_signoff_6.rst`` and ``runs/jsu_top_signoff_5.rst``. The
-difference therefore comes from the flow's extraction, which reads each stage
-a few tenths of a picosecond slower, and neither the views nor the budgets are
-optimistic.
+netlists together with each level's SPEF from the flow. On the layouts of
+release 1.1 flat timing reads +7.0 ps of setup at SS and +12.6 ps of hold at
+FF on the flow's SPEF, against +23.6 ps and +12.4 ps at the top's sign-off
+(``runs/jsu_top_signoff_9.rst``). The worst flat setup path,
+``u_jet_path.u_final.op_cross[4]`` to ``cross_low[46]``, reads +27.0 ps on the
+sign-off's own SPEF, so most of that gap comes from the flow's extraction, as
+in release 1.0 (+8.6 ps flat against +17.2 ps). The worst hold path is the
+same in all three (``u_passthrough.out_data[188]`` to ``out_data[169]``, a
+scan input), and on the sign-off's SPEF flat timing gives the top's own +12.4
+ps. On that SPEF the worst flat setup path is the ``jet_ready`` input, +16.8
+ps, which the top's sign-off times at +41.3 ps: the flat session launches the
+port's input delay from a clock arrival of 497.7 ps, against the top
+registers' mean of 440.9 ps, probably because it takes the mean over the
+registers of both levels. That was not traced, and flat figures on the top's
+own ports are therefore not exact; the top's sign-off times those ports.
 
 Known limits of the function
 ----------------------------
@@ -416,11 +414,11 @@ What was not checked
 --------------------
 
 - DRC: the sign-off deck runs on a drawn part of each die's windows in each
-  run, 308 of the top's 1,540 and 36 of the partition's 110. Three draws on
-  the layouts of release 1.0 (seeds 1 to 3) judged 523 of the top's windows
+  run, 245 of the top's 1,225 and 36 of the partition's 108. Three draws on
+  the layouts of release 1.1 (seeds 1 to 3) judged 399 of the top's windows
   and 61 of the partition's at least once, with no violation
-  (``runs/jsu_top_signoff_8.rst``, ``runs/jsu_sector_signoff_7.rst``). The
-  other 1,017 and 49 windows were not checked. The kit has no antenna rules in
+  (``runs/jsu_top_signoff_9.rst``, ``runs/jsu_sector_signoff_8.rst``). The
+  other 826 and 47 windows were not checked. The kit has no antenna rules in
   the deck.
 - LVS traces the GDS's metal and vias to the cells' pins, because the kit has
   no LVS deck. No device was extracted.
@@ -479,11 +477,15 @@ edge are those of release 1.0. What the chip sees changed:
      - 96.12 um by 104.76 um, pins from the middle of the south edge
      - 112.32 um by 89.64 um, pins from x 12.7 to 73.3 um on the south edge, in the same order
    * - Supply bumps (VDD and VSS, 16 um, 40 um pitch each)
-     - 176 and 175
-     - 144 and 144
+     - 176 and 175, a chessboard over the whole core
+     - 120 and 120, five pad columns centred on each partition column's
+       centre line, twelve rows
+   * - Static drop at the top, VDD and VSS (limit 1.2%)
+     - 0.880% and 1.128%
+     - 1.074% and 0.913%
 
 Every pin order in ``handoff/pins`` is issued again, with the new positions.
-The same chessboard of bumps is laid over the smaller die. The timing views
+The bumps are laid out again for the new column pitch (see "Power"). The timing views
 of both levels are written again from the new layouts, and their figures in
 this page are those of release 1.1.
 

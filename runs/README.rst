@@ -293,7 +293,7 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 22,890
    * - `jsu_top_route_2 <jsu_top_route_2.rst>`_
      - jsu_top
-     - release 1.1 layout, 487.08 by 241.92 um, final layout; no sign-off run yet
+     - release 1.1 layout, 487.08 by 241.92 um, final layout; its sign-off runs are ``jsu_top_signoff_9`` and ``release_1_1``
      - +7.0
      - 0
      - +12.1
@@ -311,3 +311,23 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged, 36 of 108 windows
      - 3,282
      - 22,890
+   * - `jsu_top_signoff_9 <jsu_top_signoff_9.rst>`_
+     - jsu_top
+     - release 1.1, whole sign-off run with ``--record`` (pass), bumps centred on the partition columns (IR 1.074% and 0.913%); DRC seeds 2 and 3, mutants seed 2
+     - +23.6
+     - 0
+     - +12.4
+     - 0
+     - 0 judged, 399 of 1,225 windows in three draws
+     - 10,434
+     - 70,729
+   * - `release_1_1 <release_1_1.rst>`_
+     - both
+     - make signoff on a fresh clone of 36126dd, both levels as a release
+     - +23.6 (top), +37.3 (partition)
+     - 0
+     - +12.4, +13.7
+     - 0
+     - 0 judged
+     - 10,434, 3,282
+     - 70,729, 22,890

@@ -56,5 +56,10 @@ in the pair's east half, with every other check passing. The cause and fix are
 in ``runs/jsu_sector_route_4.rst``. That run's figures were replaced in
 ``runs/signoff.csv`` by this one's.
 
-Not run on this layout: ``--release``, the DRC draw with seed 3 and the
-top-level checks that take this partition's views.
+Further draws on this layout, each in a run of its own with its own
+``--out``: DRC with seed 2 (clean, 36 windows, 548 s) and seed 3 (clean, 36
+windows), and mutants with seed 2 (30 of 30 and 18 of 20). The three DRC draws
+judged 61 of the 108 windows at least once, none with a violation, told apart
+as in :doc:`jsu_top_signoff_9`; the other 47 were not checked. The release run
+of this layout and the top-level checks that take its views are in
+:doc:`jsu_top_signoff_9` and :doc:`release_1_1`.

@@ -25,8 +25,8 @@ Figures
 -------
 
 Slacks are the flow's, at SS for setup and FF for hold, with propagated
-clocks after the tree. The whole sign-off run of this layout has not been
-made yet.
+clocks after the tree. The whole sign-off runs of this layout, with the
+bump field laid out again, are :doc:`jsu_top_signoff_9` and :doc:`release_1_1`.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +110,9 @@ M5 straps at both offsets (D4 in ``doc/design_review.rst``).
 
 Drop analysis
 -------------
+
+(The failure below was fixed by a new bump field on the same layout:
+:doc:`jsu_top_signoff_9`.)
 
 ``signoff run signoff/jsu_top.toml -j 6 --only power,ir,goals,placement``
 on this layout, with the partition's power from ``runs/jsu_sector_signoff_8.rst``,
