@@ -12,6 +12,15 @@ create_clock -name axi_clk -period $axi_period -waveform [list 0 $clk_period] [g
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# Time every crossing with 50 ps more uncertainty, either way, because the chip may leave that much skew between
+# the clk and axi_clk pins (a lag of axi_clk takes it from the hold of clk to axi_clk and the setup of axi_clk to
+# clk, a lead from the other two). The hand-off constraints carry the same bound.
+set pin_skew 50
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {30 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # The flow leaves scan_en free, so that the shift paths get hold repair.
 if {![info exists ::env(SDC_SCAN_FREE)]} {
   # Hold scan_en low, because the shift paths belong to the shift mode.

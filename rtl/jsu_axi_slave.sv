@@ -81,10 +81,11 @@ module jsu_axi_slave
   assign read_accept = arready && arvalid;
 
   // Offer ready one edge after both write channels are valid, or after a read
-  // is valid and no write is. These flops have no reset term, so that the
-  // first offer after reset falls on edge A+2.
+  // is valid and no write is, but never at the edge that accepts the other
+  // kind, which leaves IDLE. These flops have no reset term, so that the first
+  // offer after reset falls on edge A+2.
   always_ff @(posedge axi_clk) begin
-    write_ready <= state == IDLE && awvalid && wvalid && !write_accept;
+    write_ready <= state == IDLE && awvalid && wvalid && !write_accept && !read_accept;
     read_ready <= state == IDLE && arvalid && !(awvalid && wvalid) && !read_accept && !write_ready;
   end
 

@@ -32,10 +32,18 @@ module jsu_seed_regs
   logic [11:0] radius_in_use;
   logic [11:0] radius_next;
   logic [31:0] read_value;
+  logic        local_rst_n;
+
+  // Delay the configuration reset by one edge, as the bus and the take are
+  // delayed, so that a reset at a take clears both halves of the snapshot
+  // before it or after it.
+  always_ff @(posedge clk) begin
+    local_rst_n <= config_rst_n;
+  end
 
   // register the bus at this block
   always_ff @(posedge clk) begin
-    if (!config_rst_n)
+    if (!local_rst_n)
       local_valid <= 1'b0;
     else
       local_valid <= bus_valid;
@@ -49,7 +57,7 @@ module jsu_seed_regs
 
   // staged values
   always_ff @(posedge clk) begin
-    if (!config_rst_n) begin
+    if (!local_rst_n) begin
       threshold_staged <= JET_THRESHOLD_RESET;
       radius_staged <= JET_RADIUS_RESET;
     end else if (local_valid && local_write) begin
@@ -97,7 +105,7 @@ module jsu_seed_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!config_rst_n)
+    if (!local_rst_n)
       bus_rdata <= '0;
     else if (local_valid)
       bus_rdata <= local_write ? '0 : read_value;

@@ -75,13 +75,21 @@ module jsu_top
     .rst_sync_n (config_rst_n)
   );
 
-  // Delay the partitions' reset by two edges, the last stage beside each partition.
+  // Assert the partitions' reset together with the core reset, and release it
+  // two edges after it, the last stage beside each partition. The stages clear
+  // at once, so that no partition runs on while the collector is already out
+  // of a short reset.
   logic               sector_reset_stage;
   logic [SECTORS-1:0] sector_rst_n;
 
-  always_ff @(posedge clk) begin
-    sector_reset_stage <= core_rst_n;
-    sector_rst_n <= {SECTORS{sector_reset_stage}};
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sector_reset_stage <= 1'b0;
+      sector_rst_n <= '0;
+    end else begin
+      sector_reset_stage <= 1'b1;
+      sector_rst_n <= {SECTORS{sector_reset_stage}};
+    end
   end
 
   // register bus

@@ -87,7 +87,9 @@ module jsu_tower_dist
   assign abort = open && (!link_valid || link_first);
   assign proceed = open && link_valid && !link_first;
   assign complete = proceed && expected_index == 7'(EVENT_WORDS - 1);
-  assign take = admit && commit_pending;
+  // The input register keeps a first word captured before a core reset, so
+  // gate the take with the reset to leave a waiting commit in place.
+  assign take = admit && commit_pending && rst_n;
 
   always_comb begin
     if (admit)
