@@ -485,6 +485,41 @@ foreach row [lsort -index 1 [lsort -index 0 $rows]] {
 close $handle
 puts "flat: $session: [llength $rows] port groups at [llength $partitions] instances, $over margins below the budget, in $prefix.budget.txt"
 
+# Time the crossings between clk and axi_clk at the clocks' own uncertainty, without the pin skew that the
+# constraints add. A lag of axi_clk at its pin comes off the hold of clk to axi_clk and the setup of axi_clk to clk,
+# a lead off the other two, so the worst of each pair is what the block tolerates.
+if {$mode eq "func"} {
+  set pairs {clk axi_clk axi_clk clk}
+  foreach {from to} $pairs {
+    set_clock_uncertainty -setup 30 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 8 -from [get_clocks $from] -to [get_clocks $to]
+  }
+  set handle [open $prefix.crossings.txt w]
+  set crossing [dict create]
+  foreach {from to} $pairs {
+    foreach {side label} {max setup min hold} {
+      set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        stop "no $label path from $from to $to"
+      }
+      set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+      dict set crossing $from $label $slack
+      puts $handle [format "%-8s %-8s %-6s %+8.1f ps at %s" $from $to $label $slack \
+        [get_full_name [lindex [[[lindex $ends 0] path] pins] 0]]]
+    }
+    puts $handle [with_output_to_variable report {
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max -digits 1
+    }]
+  }
+  set lag [expr {min([dict get $crossing clk hold], [dict get $crossing axi_clk setup])}]
+  set lead [expr {min([dict get $crossing clk setup], [dict get $crossing axi_clk hold])}]
+  puts $handle [format "axi_clk may lag clk by %.1f ps and lead it by %.1f ps at the pins" $lag $lead]
+  close $handle
+  puts [format "flat: %s: axi_clk may lag clk by %.1f ps and lead it by %.1f ps at the pins, in %s" $session \
+    $lag $lead $prefix.crossings.txt]
+}
+
 set handle [open $prefix.result w]
 puts $handle [format "%-6s %-6s %+9.1f %10.1f %+9.1f %10.1f %8d %8d %13d%s" $corner $mode $setup_wns $setup_tns \
   $hold_wns $hold_tns $setup_failing $hold_failing $loose [expr {$estimate ? "  estimate: no top SPEF, ideal inputs" : ""}]]
