@@ -44,6 +44,7 @@ module jsu_sector (
   fill_t  fill;
   bit     fill_busy;
   int     sent;
+  logic   reset_n;
 
   assign scan_out = '0;
 
@@ -66,10 +67,16 @@ module jsu_sector (
     return word;
   endfunction
 
+  // Register the reset pin once more, as the partition does, so that the model
+  // resets one edge after its pin.
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   always @(posedge clk) begin
     cycle++;
     cluster_end <= 1'b0;
-    if (!rst_n) begin
+    if (!reset_n) begin
       words = 0;
       loading = 0;
       parity = 0;

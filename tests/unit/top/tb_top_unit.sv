@@ -605,6 +605,189 @@ module tb_top_unit;
     end
   endtask
 
+  // ---------------------------------------------------------------- reset bookkeeping
+
+  // Follow a core reset: the counters, the spacing, the events in progress and
+  // the settings in use clear, and the partitions number events from 0 again.
+  // The words expected at the partitions are kept, because every event sent
+  // here has reached them before the reset or was never admitted.
+  task automatic note_core_reset();
+    completed.delete();
+    event_start_by_number.delete();
+    for (int k = 0; k < 8; k++)
+      takes_in_time[k].delete();
+    events_done = 0;
+    events_malformed = 0;
+    events_overrun = 0;
+    last_done_start = -100000;
+    total_sent = 0;
+    total_received = 0;
+    total_truncated = 0;
+    for (int g = 0; g < 8; g++)
+      noise_in_use[g] = {10'd32, 10'd8, 10'd2};
+    class_in_use = 4'h6;
+    threshold_in_use = 100;
+    radius_in_use = 64;
+  endtask
+
+  // follow an AXI reset
+  task automatic note_axi_reset();
+    for (int g = 0; g < 8; g++)
+      noise_staged[g] = {10'd32, 10'd8, 10'd2};
+    class_staged = 4'h6;
+    threshold_staged = 100;
+    radius_staged = 64;
+    commit_waiting = 0;
+  endtask
+
+  // Present an event's first word for one edge, then a gap.
+  task automatic send_first_word(const ref grid_t grid);
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < 4; t++)
+        tower_data[64*k + 16*t +: 16] = grid[0][8 * k + t];
+    tower_valid = 1'b1;
+    tower_first = 1'b1;
+    @(negedge clk);
+    tower_valid = 1'b0;
+    tower_first = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- read, then write
+
+  // Make a CLASS read valid at axi_clk edge a0 and a JET_THRESHOLD write valid
+  // at a1, where the read is accepted. AW and W can each be valid from a0 already.
+  task automatic read_then_write(input bit address_early, input bit data_early, input logic [31:0] value);
+    logic [31:0] class_value;
+    bit          read_answered;
+    bit          write_taken;
+    bit          write_answered;
+    bit          early_ready;
+
+    axi_read(12'h004, class_value);
+    @(negedge axi_clk);
+    bready = 1'b1;
+    rready = 1'b1;
+    araddr = 12'h004;
+    arvalid = 1'b1;
+    awaddr = 12'h008;
+    wdata = value;
+    wstrb = 4'hF;
+    awvalid = address_early;
+    wvalid = data_early;
+
+    // edge a0
+    @(posedge axi_clk);
+    if (arready !== 1'b0 || awready !== 1'b0 || wready !== 1'b0)
+      fail("ready offered at a0 by an idle slave");
+    @(negedge axi_clk);
+    awvalid = 1'b1;
+    wvalid = 1'b1;
+
+    // edge a1
+    @(posedge axi_clk);
+    if (arready !== 1'b1)
+      fail("read not accepted at a1");
+    if (awready !== 1'b0 || wready !== 1'b0)
+      fail("write ready offered at a1 beside the read");
+    @(negedge axi_clk);
+    arvalid = 1'b0;
+
+    // Act as a master would: drop AW and W after the edge that shows both ready,
+    // whether or not the slave has taken the write then.
+    read_answered = 0;
+    write_taken = 0;
+    write_answered = 0;
+    early_ready = 0;
+    for (int edges = 0; edges < 40 && !write_answered; edges++) begin
+      @(posedge axi_clk);
+      if ((awready === 1'b1 || wready === 1'b1) && !read_answered && !early_ready) begin
+        early_ready = 1;
+        fail($sformatf("awready %b wready %b before the read beside it was answered", awready, wready));
+      end
+      if (awready === 1'b1 && wready === 1'b1 && awvalid && wvalid)
+        write_taken = 1;
+      if (rvalid === 1'b1 && !read_answered) begin
+        read_answered = 1;
+        if (rdata !== class_value || rresp !== 2'b00)
+          fail($sformatf("read ahead of a write returned 0x%0h %b, expected 0x%0h 00", rdata, rresp, class_value));
+      end
+      if (bvalid === 1'b1) begin
+        write_answered = 1;
+        if (!read_answered)
+          fail("write answered before the read ahead of it");
+        if (bresp !== 2'b00)
+          fail($sformatf("write after a read: bresp %b", bresp));
+      end
+      @(negedge axi_clk);
+      if (write_taken) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+      end
+    end
+    if (!read_answered)
+      fail("read ahead of a write never answered");
+    if (!write_answered)
+      fail($sformatf("write after a read: no bvalid within 40 axi_clk edges, write %s",
+                     write_taken ? "shown ready" : "never shown ready"));
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
+    stage_write(12'h008, value);
+    expect_register(12'h008, value);
+  endtask
+
+  // ---------------------------------------------------------------- short core reset
+
+  // Send event A with staggered ends, pull rst_n low between A's edges phase
+  // and phase + 1 for the given number of edges (0 or 1), then send B 30 edges
+  // after the release and C 432 edges after B.
+  task automatic short_reset_in_fill(input int phase, input int low_edges);
+    longint start;
+    longint release_edge;
+
+    for (int k = 0; k < 8; k++) begin
+      count[k] = 5 + k;
+      start_delay[k] = 4;
+      end_delay[k] = 8 + 3 * k;
+      flags[k] = 0;
+    end
+    make_grid(grid, 100 + phase, count, start_delay, end_delay, flags);
+    idle(1);
+    wait_spacing(432);
+    start = edge_count + 1;
+    send_event(grid);
+    while (edge_count < start + phase)
+      @(negedge clk);
+
+    // pulse the core reset
+    check_collection();
+    rst_n = 1'b0;
+    if (low_edges == 0)
+      #(HALF_PERIOD / 2);
+    else
+      repeat (low_edges) @(negedge clk);
+    rst_n = 1'b1;
+    release_edge = edge_count + 1;
+    note_core_reset();
+    $display("  reset between event cycles %0d and %0d, low at %0d edges", phase, phase + 1, low_edges);
+
+    // events B and C
+    plain_controls(3);
+    make_grid(grid, 200 + phase, count, start_delay, end_delay, flags);
+    while (edge_count + 1 < release_edge + 30)
+      @(negedge clk);
+    send_event(grid);
+    wait_spacing(432);
+    make_grid(grid, 300 + phase, count, start_delay, end_delay, flags);
+    send_event(grid);
+    idle(560);
+    check_collection();
+    if (completed.size() != 0)
+      fail($sformatf("%0d events after a short core reset were never closed", completed.size()));
+  endtask
+
   initial begin
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -829,6 +1012,7 @@ module tb_top_unit;
     expect_register(12'h05C, {2'b00, 10'd200, 10'd100, 10'd1});
     idle(1);
     rst_n = 1'b1;
+    note_core_reset();
     idle(5);
     expect_register(12'h004, 32'hB);
 
@@ -867,6 +1051,105 @@ module tb_top_unit;
     expect_register(12'h004, 32'h6);
     expect_register(12'h05C, 32'h02002002);
     expect_register(12'h00C, 32'd77);
+    note_axi_reset();
+    radius_staged = 77;
+
+    $display("registers: a write that becomes valid as a read is accepted");
+    read_then_write(0, 0, 32'd555);
+    read_then_write(1, 0, 32'd556);
+    read_then_write(0, 1, 32'd557);
+
+    $display("core reset between a first word and its admission: commit kept");
+    axi_write(12'h004, 32'h9);
+    axi_write(12'h044, {2'b00, 10'd50, 10'd12, 10'd4});
+    axi_write(12'h008, 32'd1500);
+    axi_write(12'h00C, 32'd180);
+    axi_write(12'h010, 32'h1);
+    class_staged = 4'h9;
+    noise_staged[1] = {10'd50, 10'd12, 10'd4};
+    threshold_staged = 1500;
+    radius_staged = 180;
+    commit_waiting = 1;
+    expect_register(12'h010, 32'h1);
+    plain_controls(2);
+    make_grid(grid, 12, count, start_delay, end_delay, flags);
+    idle(1);
+    wait_spacing(432);
+    send_first_word(grid);
+    rst_n = 1'b0;
+    idle(4);
+    rst_n = 1'b1;
+    note_core_reset();
+    idle(20);
+    expect_register(12'h010, 32'h1);
+    idle(1);
+    send_event(grid);
+    idle(560);
+    check_collection();
+    if (completed.size() != 0)
+      fail("event after a core reset at a first word was never closed");
+
+    $display("AXI reset at a first word's admission: commit waiting, one snapshot");
+    // settings A in use
+    axi_write(12'h004, 32'h6);
+    axi_write(12'h044, 32'h02002002);
+    axi_write(12'h008, 32'd120);
+    axi_write(12'h00C, 32'd300);
+    axi_write(12'h010, 32'h1);
+    class_staged = 4'h6;
+    noise_staged[1] = {10'd32, 10'd8, 10'd2};
+    threshold_staged = 120;
+    radius_staged = 300;
+    commit_waiting = 1;
+    plain_controls(2);
+    make_grid(grid, 13, count, start_delay, end_delay, flags);
+    idle(1);
+    wait_spacing(432);
+    send_event(grid);
+
+    // settings B staged, commit waiting
+    axi_write(12'h004, 32'hE);
+    axi_write(12'h040, {2'b00, 10'd40, 10'd20, 10'd5});
+    axi_write(12'h04C, {2'b00, 10'd60, 10'd25, 10'd6});
+    axi_write(12'h008, 32'hFFFFF);
+    axi_write(12'h010, 32'h1);
+    class_staged = 4'hE;
+    noise_staged[0] = {10'd40, 10'd20, 10'd5};
+    noise_staged[3] = {10'd60, 10'd25, 10'd6};
+    threshold_staged = 20'hFFFFF;
+    commit_waiting = 1;
+    expect_register(12'h010, 32'h1);
+
+    // The reset falls after edge 0, so that the first word's take still finds
+    // the commit. Both events are expected to run on B whole.
+    make_grid(grid, 14, count, start_delay, end_delay, flags);
+    idle(1);
+    wait_spacing(432);
+    fork
+      send_event(grid);
+      begin
+        @(negedge clk);
+        axi_rst_n = 1'b0;
+        idle(4);
+        axi_rst_n = 1'b1;
+      end
+    join
+    note_axi_reset();
+    expect_register(12'h010, 32'h0);
+    expect_register(12'h008, 32'd100);
+    make_grid(grid, 15, count, start_delay, end_delay, flags);
+    idle(1);
+    wait_spacing(432);
+    send_event(grid);
+    idle(560);
+    check_collection();
+    if (completed.size() != 0)
+      fail("events beside an AXI reset were never closed");
+
+    $display("short core reset during a fill: next events collected whole");
+    for (int low_edges = 0; low_edges <= 1; low_edges++)
+      for (int phase = 138; phase <= 157; phase++)
+        short_reset_in_fill(phase, low_edges);
 
     if (dut.u_jet_path.errors != 0)
       fail($sformatf("%0d contract errors at the jet path", dut.u_jet_path.errors));
@@ -883,7 +1166,7 @@ module tb_top_unit;
 
   // watchdog
   initial begin
-    #(64'd20_000_000);
+    #(64'd100_000_000);
     $error("watchdog");
     $finish;
   end
