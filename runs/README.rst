@@ -331,3 +331,33 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged
      - 10,434, 3,282
      - 70,729, 22,890
+   * - `jsu_top_route_3 <jsu_top_route_3.rst>`_
+     - jsu_top
+     - GDS, the repaired RTL of 9074a45 on the release 1.1 floorplan, crossings timed with 50 ps of pin skew
+     - +16.3
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router violations
+     - 10,436
+     - 70,437
+   * - `jsu_sector_signoff_9 <jsu_sector_signoff_9.rst>`_
+     - jsu_sector
+     - whole sign-off run with ``--record`` inside the repaired top RTL, layout byte for byte release 1.1's (pass)
+     - +37.3
+     - 0
+     - +13.7
+     - 0
+     - 0 judged, 36 of 108 windows
+     - 3,282
+     - 22,890
+   * - `jsu_top_signoff_10 <jsu_top_signoff_10.rst>`_
+     - jsu_top
+     - whole sign-off run with ``--record`` (open: size, 51,158 synthesized cells against 30,000)
+     - +27.0
+     - 0
+     - +10.4
+     - 0
+     - 0 judged, 245 of 1,225 windows
+     - 10,436
+     - 70,437
