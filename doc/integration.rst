@@ -6,9 +6,12 @@ Integration
 straps, which the chip's bumps feed from above. Each of its edges faces one
 neighbour. This page tells you how to place, power, clock, test and time it.
 The outline, the pins, the abstracts, the pin orders and every figure below
-are those of the release 1.1 layouts (``runs/jsu_sector_signoff_8.rst``,
-``runs/jsu_top_signoff_9.rst``, ``runs/release_1_1.rst``), and what changed
-from release 1.0 for the chip is listed at the end of this page.
+are those of the layouts of commit 9074a45 (``runs/jsu_sector_signoff_9.rst``,
+``runs/jsu_top_signoff_10.rst``, ``runs/rtl_repair.rst``), whose partition is
+byte for byte that of release 1.1. What changed for the chip since releases
+1.1 and 1.0 is listed at the end of this page. The top is not signed off: it
+misses its planned size, and every other sign-off check passes
+(``README.rst``).
 
 Views
 -----
@@ -109,10 +112,33 @@ two outside the block, with its rising edges aligned to those of ``clk`` at
 the pins, because every crossing between them is timed as a synchronous path
 of one core period (``related_clocks`` in the top's sign-off). Generate it
 from the same source as ``clk``, for example with a flop that toggles on
-``clk``, and balance the two pins to each other. Both pins stand side by side
-on the south edge. Inside the block the trees add the following insertion
+``clk``, and balance the two pins to each other within 50 ps either way. The
+block's constraints time every crossing with that skew on top of the clocks'
+own uncertainty, and the hand-off constraints carry it as inter-clock
+uncertainty (80 ps setup, 58 ps hold, both ways), so that your timing of the
+chip holds it. Both pins stand side by side on the south edge.
+
+At the clocks' own uncertainty the crossings leave the following skew of
+``axi_clk`` against ``clk`` at the pins, from their worst setup and hold slack
+in flat timing of the routed layout (``make flat-timing``,
+``build/flat/*_func.crossings.txt``). A lag of ``axi_clk`` comes off the hold
+of ``clk`` to ``axi_clk`` and the setup of ``axi_clk`` to ``clk``, a lead off
+the other two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lag tolerated (ps)
+     - Lead tolerated (ps)
+   * - SS
+     - 121.1
+     - 188.9
+   * - FF
+     - 93.5
+     - 83.3 Inside the block the trees add the following insertion
 delays, the mean clock arrival at the port registers in the top's sign-off
-(``runs/jsu_top_signoff_9.rst``), which the timing views include:
+(``runs/jsu_top_signoff_10.rst``), which the timing views include:
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +148,17 @@ delays, the mean clock arrival at the port registers in the top's sign-off
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 440.9
-     - 327.3
-     - 261.3
+     - 448.3
+     - 323.0
+     - 252.0
    * - ``axi_clk``
-     - 430.2
-     - 306.8
-     - 234.9
+     - 454.6
+     - 326.3
+     - 251.8
 
-The port registers lie within 10.4 ps of that mean at every corner. Over
-every ``clk`` register the flow's final report gives 32.5 ps of skew at SS
-(419.5 to 452.1 ps) and 21.7 ps at FF (``runs/jsu_top_signoff_9.rst``).
+The port registers lie within 5.7 ps of that mean at every corner. Over
+every ``clk`` register the flow's final report gives 18.2 ps of skew at SS
+(436.1 to 454.3 ps) and 19.4 ps at FF (``runs/jsu_top_route_3.rst``).
 
 In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high.
 
@@ -155,13 +181,14 @@ transfer.
      - Every ``clk`` register but the configuration: events in progress, jets
        waiting, counters, the settings in use and the pass-through's valid.
        The configuration survives it.
-     - ``tower_*`` and ``trk_in_*`` at the second ``clk`` edge at which
-       ``rst_n`` is high. The partitions leave reset two edges later.
+     - ``tower_*`` and ``trk_in_*`` at the third ``clk`` edge at which
+       ``rst_n`` is high (R+2, with R the first). The partitions leave reset
+       at R+4.
    * - ``axi_rst_n`` alone
      - The AXI slave and the staged and commit registers. A transaction in
        progress is lost. Events keep the settings they started with.
-     - AW, W and AR at the second ``axi_clk`` edge at which ``axi_rst_n`` is
-       high.
+     - AW, W and AR at the third ``axi_clk`` edge at which ``axi_rst_n`` is
+       high (A+2, with A the first).
 
 :doc:`interface` gives the exact cycles and the outputs' behaviour.
 
@@ -169,8 +196,8 @@ Test
 ----
 
 The block is full scan. Every flop is a scan flop but the flops with an
-asynchronous reset (the reset synchronizers), which have no scan twin in the
-kit. The chains invert at every stage, because the kit's scan flop has only an
+asynchronous reset (the reset synchronizers and the two stages of the
+partitions' reset), which have no scan twin in the kit. The chains invert at every stage, because the kit's scan flop has only an
 inverted output. Clock gates take ``scan_en`` on their test enable, and SRAM
 write and chip enables are blocked while ``scan_en`` is high. Hold ``rst_n``
 and ``axi_rst_n`` high while the chains shift.
@@ -189,13 +216,14 @@ and ``axi_rst_n`` high while the chains shift.
    * - 8 to 10
      - The top's ``clk`` flops, in three strips by x
      - ``clk``
-     - 4,498, 4,498 and 4,499
+     - 4,495, 4,496 and 4,496
    * - 11
      - The top's ``axi_clk`` flops
      - ``axi_clk``
      - 80
 
-The six reset synchronizer flops of the top join no chain. At 100 MHz the
+The six reset synchronizer flops and the nine flops of the partitions' reset
+stages join no chain. At 100 MHz the
 longest chain loads in 45 us. ``make scan-sim`` shifts patterns through every
 chain of both final netlists,
 and ``make reset-sim`` checks that no control output is unknown after reset.
@@ -277,9 +305,8 @@ mean clock arrival, hold the other way round. ``make budget-table`` gives the
 smallest figure of the eight instances, with the instance where it lies
 (``u_sector_k`` as k). The functional groups are judged in the functional
 mode, and the scan ports in the shift mode, in which alone they carry data.
-The table comes from the layouts of release 1.1 in the clean build of
-``runs/release_1_1.rst``, on the flow's SPEF; on the sign-off's own SPEF
-every figure stays above 0 too (``runs/jsu_top_signoff_9.rst``).
+The table comes from the layouts of commit 9074a45 in the clean build of
+``runs/rtl_repair.rst``, on the flow's SPEF.
 Every margin is positive, so the set holds at all eight placements, and no
 path passes its budgets and fails flat.
 
@@ -294,46 +321,46 @@ path passes its budgets and fails flat.
      - Hold margin at FF
    * - ``tower`` (func)
      - 311.9
-     - +636.3 (7)
-     - +140.7 (4)
-     - +43.4 (4)
-     - +32.3 (4)
+     - +647.6 (6)
+     - +149.7 (5)
+     - +38.6 (1)
+     - +24.9 (1)
    * - ``cfg`` (func)
      - 311.9
-     - +672.3 (7)
-     - +162.9 (7)
-     - +51.2 (4)
-     - +42.2 (6)
+     - +661.0 (5)
+     - +153.5 (5)
+     - +49.6 (6)
+     - +37.0 (1)
    * - ``reset`` (func)
      - 311.9
-     - +683.7 (4)
-     - +205.3 (7)
-     - +61.3 (4)
-     - +38.8 (0)
+     - +653.5 (3)
+     - +178.6 (3)
+     - +54.2 (6)
+     - +33.2 (6)
    * - ``cluster_ready`` (func)
      - 467.8
-     - +167.7 (1)
-     - +66.9 (1)
-     - +97.9 (4)
-     - +68.1 (4)
+     - +152.8 (0)
+     - +58.8 (0)
+     - +109.1 (5)
+     - +74.2 (5)
    * - ``cluster`` (func)
      - 571.8
-     - +233.4 (7)
-     - +88.7 (6)
-     - +39.2 (2)
-     - +42.2 (2)
+     - +207.0 (6)
+     - +57.7 (7)
+     - +41.3 (5)
+     - +45.3 (6)
    * - ``scan_in`` (shift)
      - 5500.0
-     - +6325.2 (7)
-     - +2120.9 (7)
-     - +33.3 (0)
-     - +14.4 (0)
+     - +6302.3 (6)
+     - +2102.6 (6)
+     - +41.0 (1)
+     - +19.1 (1)
    * - ``scan_out`` (shift)
      - 5500.0
-     - +6332.8 (6)
-     - +2162.5 (6)
-     - +94.2 (0)
-     - +43.0 (0)
+     - +6365.9 (7)
+     - +2197.4 (7)
+     - +113.7 (0)
+     - +66.3 (0)
 
 Power
 -----
@@ -351,7 +378,7 @@ partition, from its supply pins, and 1.2% at the top, from the bumps.
 .. list-table::
    :header-rows: 1
 
-   * - Rail (``jsu_sector_signoff_8``, ``jsu_top_signoff_9``)
+   * - Rail (``jsu_sector_signoff_9``, ``jsu_top_signoff_10``)
      - Partition (of 0.8%)
      - Top (of 1.2%)
      - Sum (of 2%)
@@ -368,30 +395,27 @@ The drop of the chip's bumps, package and grid above the M9 straps is not in
 these figures. The block leaves 0.372 points of its 2% unused on VDD and 0.535
 on VSS. The analysis feeds each partition's current in on its centre line, so
 the bumps stand over those lines. A chip that feeds the block at other places,
-or with fewer bumps, must repeat the drop analysis. The block draws 421.6 mW
+or with fewer bumps, must repeat the drop analysis. The block draws 422.3 mW
 at TT on the sustained workload, with the SRAMs at 1.5 mW for each 128x64 and
 2.5 mW for each 64x256 (estimates).
 
 Timing views and flat timing
 ----------------------------
 
-The top is signed off on the partition's timing views, written from the
-routed partition one corner a session, and ``make flat-timing`` times both
-netlists together with each level's SPEF from the flow. On the layouts of
-release 1.1 flat timing reads +7.0 ps of setup at SS and +12.6 ps of hold at
-FF on the flow's SPEF, against +23.6 ps and +12.4 ps at the top's sign-off
-(``runs/jsu_top_signoff_9.rst``). The worst flat setup path,
-``u_jet_path.u_final.op_cross[4]`` to ``cross_low[46]``, reads +27.0 ps on the
-sign-off's own SPEF, so most of that gap comes from the flow's extraction, as
-in release 1.0 (+8.6 ps flat against +17.2 ps). The worst hold path is the
-same in all three (``u_passthrough.out_data[188]`` to ``out_data[169]``, a
-scan input), and on the sign-off's SPEF flat timing gives the top's own +12.4
-ps. On that SPEF the worst flat setup path is the ``jet_ready`` input, +16.8
-ps, which the top's sign-off times at +41.3 ps: the flat session launches the
-port's input delay from a clock arrival of 497.7 ps, against the top
-registers' mean of 440.9 ps, probably because it takes the mean over the
-registers of both levels. That was not traced, and flat figures on the top's
-own ports are therefore not exact; the top's sign-off times those ports.
+The top is timed at its sign-off on the partition's timing views, written
+from the routed partition one corner a session, and ``make flat-timing`` times
+both netlists together with each level's SPEF from the flow. On the layouts of
+commit 9074a45 flat timing reads +16.3 ps of setup at SS and +11.3 ps of hold
+at FF on the flow's SPEF, against +27.0 ps and +10.4 ps at the top's sign-off
+(``runs/jsu_top_signoff_10.rst``). The worst flat setup path is
+``u_jet_path.u_final.term_diagonal[2]`` to ``nm_a[4]``, inside the top, and
+the worst hold path is ``u_passthrough.middle_data[79]`` to ``south_data[2]``,
+a scan input, the top's own worst hold path at its sign-off. The flat session
+launches the top's input delays from a clock arrival of about 506 ps at SS,
+against the top registers' mean of 448.3 ps, probably because it takes the
+mean over the registers of both levels. That was not traced, and flat figures
+on the top's own ports are therefore not exact; the top's sign-off times
+those ports.
 
 Known limits of the function
 ----------------------------
@@ -414,11 +438,12 @@ What was not checked
 --------------------
 
 - DRC: the sign-off deck runs on a drawn part of each die's windows in each
-  run, 245 of the top's 1,225 and 36 of the partition's 108. Three draws on
-  the layouts of release 1.1 (seeds 1 to 3) judged 399 of the top's windows
-  and 61 of the partition's at least once, with no violation
-  (``runs/jsu_top_signoff_9.rst``, ``runs/jsu_sector_signoff_8.rst``). The
-  other 826 and 47 windows were not checked. The kit has no antenna rules in
+  run, 245 of the top's 1,225 and 36 of the partition's 108. On the top of
+  commit 9074a45 one draw judged 245 windows, with no violation
+  (``runs/jsu_top_signoff_10.rst``), and the other 980 were not checked. Three
+  draws on the partition's layout, which is that of release 1.1, judged 61 of
+  its windows (``runs/jsu_sector_signoff_8.rst``), and the other 47 were not
+  checked. The kit has no antenna rules in
   the deck.
 - LVS traces the GDS's metal and vias to the cells' pins, because the kit has
   no LVS deck. No device was extracted.
@@ -429,6 +454,46 @@ What was not checked
   simulation only.
 - The IR drop is static, from ideal bump sources. No dynamic drop or
   electromigration was analysed.
+
+Changes from release 1.1
+------------------------
+
+The RTL repairs of commit 9074a45 change no port, pin, outline, bump or
+budget. The partition's abstract and timing views are those of release 1.1,
+and every pin order in ``handoff/pins`` is unchanged. What the chip sees
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - 9074a45
+   * - A write that becomes valid at the ``axi_clk`` edge that accepts a read
+     - Handshaken, then neither performed nor answered
+     - ``awready`` and ``wready`` stay low until the read is answered; the
+       write is then performed and answered
+   * - A core reset between a first word and its admission, with a commit
+       waiting
+     - The commit is lost and the next event uses the reset values
+     - The commit waits for the next admitted event
+   * - An AXI reset at a first word's admission, with a commit waiting
+     - A mix of the staged and reset values stays in use
+     - The staged set, whole
+   * - A core reset low at fewer than two ``clk`` edges during a fill
+     - Later events can lose records and show ``incomplete``
+     - Later events are exact; the partitions are reset from the second
+       ``clk`` edge after ``rst_n`` falls
+   * - Pin skew of ``axi_clk`` against ``clk``
+     - To be balanced, with no figure
+     - Within 50 ps either way, carried in the hand-off constraints as
+       inter-clock uncertainty (see "Clocks")
+   * - The top's timing views and constraints
+     - Of the release 1.1 layout
+     - Written again from the new layout of the top
+   * - Top scan chains 8 to 10
+     - 4,498, 4,498 and 4,499 flops
+     - 4,495, 4,496 and 4,496 flops
 
 Changes from release 1.0
 ------------------------
@@ -485,9 +550,8 @@ edge are those of release 1.0. What the chip sees changed:
      - 1.074% and 0.913%
 
 Every pin order in ``handoff/pins`` is issued again, with the new positions.
-The bumps are laid out again for the new column pitch (see "Power"). The timing views
-of both levels are written again from the new layouts, and their figures in
-this page are those of release 1.1.
+The bumps are laid out again for the new column pitch (see "Power"). The
+timing views of both levels were written again from the release 1.1 layouts.
 
 Rebuilding
 ----------

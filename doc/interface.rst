@@ -280,7 +280,7 @@ synchronous to ``clk``.
    * - ``cluster_status``
      - 8
      - out
-     - Valid with ``cluster_end``: bits 5:0 the number of records of the event, bit 6 truncated (the fill stopped at 384 cycles with work left), bit 7 limit (32 records written and a seed left).
+     - Valid with ``cluster_end``: bits 5:0 the number of records of the event, bit 6 truncated (the fill stopped at 384 pops, or when a push found the 256-entry frontier queue full, with work left), bit 7 limit (32 records written and a seed left).
    * - ``scan_en``
      - 1
      - in
@@ -399,10 +399,13 @@ Registers
 The AXI4-Lite slave serves one transaction at a time. It accepts a write when
 ``awvalid`` and ``wvalid`` are both high, and raises ``awready`` and ``wready``
 together. When a write and a read are presented in the same cycle, the write
-is performed first, so the read returns the value written. Addresses are byte
-addresses of 32-bit registers. An unmapped address, or a write to a read-only
-register, gives SLVERR and changes nothing. ``wstrb`` is ignored: every write
-writes the whole register.
+is performed first, so the read returns the value written. A write that
+becomes valid at the edge that accepts a read waits with ``awready`` and
+``wready`` low until the read has been answered. Addresses are byte
+addresses of 32-bit registers. An address that is not a multiple of 4 is
+unmapped. An unmapped address, or a write to a read-only register, gives SLVERR
+and changes nothing. ``wstrb`` is ignored: every write writes the whole
+register. Bits outside the fields read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +439,7 @@ writes the whole register.
      - ``COMMIT``
      - RW
      - 0
-     - Writing 1 to bit 0 requests a commit. Reads return 1 in bit 0 while the commit waits.
+     - Writing 1 to bit 0 requests a commit. Writing 0 has no effect. Reads return 1 in bit 0 while the commit waits.
    * - 0x040 + 4g
      - ``NOISE_THRESHOLD_g`` (g = 0 to 7)
      - RW, staged
@@ -484,8 +487,9 @@ survive a core reset.
 
 Staged registers take effect together. At the first word of each admitted
 event, if a commit waits, the settings in use become the staged values and the
-commit clears. A staged write that reaches the core in the same cycle as an
-event's first word is not taken by that event. Each event's clusters, axes and
+commit clears. A staged or commit write accepted at ``clk`` edge *h* is taken
+by an event whose first word is at the pins at edge *h* + 3 or later, and not by
+one at edge *h* + 2 or earlier. Each event's clusters, axes and
 jets use only the settings that were in use at its first word, however long it
 takes to finish. The settings in use are cleared to the reset values by the
 core reset.
@@ -493,7 +497,9 @@ core reset.
 Resets
 ------
 
-While a domain is in reset, none of its ports accepts a transfer. Let *R* be the
+While a domain is in reset, none of its ports accepts a transfer. A reset of
+any width takes full effect, because each synchronizer holds its output low at
+two edges or more after the pin is released. Let *R* be the
 first edge of ``clk`` at which ``rst_n`` is high, and *A* the first edge of
 ``axi_clk`` at which ``axi_rst_n`` is high.
 
@@ -505,7 +511,7 @@ first edge of ``clk`` at which ``rst_n`` is high, and *A* the first edge of
      - First acceptance after it ends
    * - ``rst_n`` alone
      - Every ``clk`` register but the configuration: events in progress, jets waiting, counters, the settings in use, the pass-through's valid.
-     - ``tower_*`` and ``trk_in_*`` at edge R+2. ``jet_valid`` and ``trk_out_valid`` stay low until data arrives. The partitions leave reset at edge R+4.
+     - ``tower_*`` and ``trk_in_*`` at edge R+2. ``jet_valid`` falls at the first ``clk`` edge of the reset, ``trk_out_valid`` at once, and both stay low until data arrives. The partitions leave reset at edge R+4.
    * - ``axi_rst_n`` alone
      - The AXI slave and the staged and commit registers. A transaction in progress is lost.
      - AW, W and AR at ``axi_clk`` edge A+2. Events keep the settings they started with.

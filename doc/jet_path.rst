@@ -240,7 +240,8 @@ sums are complete, and the decision is taken at edge *C* + 7:
 
 Flags 57 to 60 are the same in every record of an event. ``jet_data`` and
 ``jet_last`` come straight from registers and hold while ``jet_valid`` is high
-and ``jet_ready`` low. ``jet_valid`` is low in reset.
+and ``jet_ready`` low. ``jet_valid`` falls at the first ``clk`` edge of a core
+reset.
 
 Assertions
 ----------

@@ -80,7 +80,7 @@ Limits of the model
 The model does not have:
 
 * the fill order, so it cannot tell which towers a truncated fill leaves out,
-  and it never predicts the truncation at 384 cycles,
+  and it never predicts the truncation at 384 pops,
 * timing, so it has no collection deadline, no ``incomplete`` flag and no
   dropped records,
 * the output, so it never drops an event or sets ``lost``,

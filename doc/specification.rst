@@ -44,7 +44,7 @@ Cycle 0 is the edge at which an event's first word is at the west pins.
      - ``jsu_loader``, ``jsu_seed_finder``
      - 131
      - 136
-   * - Flood fill, truncated at 384 cycles
+   * - Flood fill, truncated at 384 pops
      - ``jsu_fill_engine``
      - 384
      - 520
@@ -89,8 +89,9 @@ tower of S in (eta, column) order, index eta x 12 + column, that is not yet
 visited. Its cluster is the seed and every tower of G that can be reached from
 it by steps to one of the eight neighbours (eta and column each differ by at
 most 1) that stay inside G and inside the window. All of them are marked
-visited. Because clusters are connected parts of G, the set of clusters does
-not depend on the order in which the fill visits towers.
+visited. A seed below the grow class starts its cluster and grows into G from
+there. The towers of each cluster do not depend on the order in which the fill
+visits them.
 
 A tower of G counts only if it connects to a seed inside its owner's window. A
 chain of grow towers that leaves the window through the halo, and whose seed
@@ -107,8 +108,9 @@ writes no record.
 Limits
 ------
 
-The fill pops one tower a cycle. It stops 384 cycles after it starts, and the
-sector's status then has ``truncated`` set if towers or seeds were left. The
+The fill pops one tower a cycle. It stops after 384 pops, or when a push finds
+the 256-entry frontier queue full, and the sector's status then has
+``truncated`` set if towers or seeds were left. The
 cluster being filled when it stops still writes its record. A sector writes at
 most 32 records an event. After the 32nd, the fill stops, and ``limit`` is set
 if a seed was left. Results of flagged events are not defined beyond these
@@ -194,31 +196,46 @@ Clocks and modes
 
 ``axi_clk`` is ``clk`` divided by two outside the unit. The two are timed as
 related clocks, and every crossing between them is a synchronous path of one
-core period, so no synchronizer is needed on the register bus. The modes are
+core period, so no synchronizer is needed on the register bus. The crossings
+are timed with 50 ps of skew between the two clock pins, either way, on top of
+the clocks' own uncertainty (:doc:`integration`, "Clocks"). The modes are
 ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks at
 10 ns).
 
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 7921995. From then on an RTL change needs a reason
-from a report, a review or a failing test, and the run record that asks for it
-names that reason. Tests, constraints and layout scripts may still change.
+The RTL was frozen at commit 7921995 for releases 1.0 and 1.1. Commit 9074a45
+repairs four defects that legal input showed at the top's ports (a write that
+became valid as a read was accepted, a commit taken under a core reset, a mix
+of settings at an AXI reset, and a short core reset during a fill), each with
+a check in the top's unit test that fails on the earlier RTL, and the RTL now
+stands there. An RTL change needs a reason from a report, a review or a
+failing test, and the run record that asks for it names that reason. Tests,
+constraints and layout scripts may still change.
 
-The top's outline is fixed at 544.32 um by 272.16 um (2 to 1): two rows of
-four partitions of 96.12 um by 104.76 um either side of a 60.48 um spine, and
-east of them the end that the outline adds beside the jet and AXI pins
-(:doc:`floorplan`). The outline of 422.334 um by 276.48 um first fixed at RTL
-freeze missed the specification's 2 to 1 and was widened.
+The top's outline is 487.08 um by 241.92 um (2.01 to 1): two rows of four
+partitions of 112.32 um by 89.64 um either side of a 60.48 um spine
+(:doc:`floorplan`). It holds the partition's locked goal of 10,070 um2 and the
+top's of 148,143 um2, the area of the first signed-off outline (544.32 um by
+272.16 um), and the project's own goal of 120,000 um2.
 
 Size
 ----
 
-The requirements estimate the unit at about 236,000 placed cells. The
-signed-off layouts of release 1.0 hold 249,432 with ``N_JETS`` at 6, the lowest
-value of its range: 22,618 in each partition and 68,488 at the top, taps,
-SRAMs and the partition instances aside (``make cell-kinds``, runs
-``jsu_sector_signoff_6`` and ``jsu_top_signoff_7``).
+The requirements plan about 27,000 cells for the partition and about 20,000
+for the top, about 236,000 placed cells in all, and the sign-off's size check
+allows 1.5 times each level's plan in its synthesized netlist. The partition
+meets its plan: synthesis gives 18,921 cells and the layout places 22,890. The
+top misses its plan: synthesis gives 51,497 cells, over the 30,000 that the
+check allows, and the layout places 70,437. The top's size check therefore
+fails. It stands in ``signoff/pending``, and while it stands the top's
+sign-off verdict is SIGNOFF OPEN, not PASS. The jet path alone holds about
+27,000 cells, after the exact second moments, the centroid division and the
+planar-flow arithmetic that the review cases added, and no function is cut or
+padded to meet the plan. With ``N_JETS`` at 6, the lowest value of its range,
+the layouts place 253,557 cells, taps, SRAMs and the partition instances
+aside (``make cell-kinds`` on the layouts of commit 9074a45).
 
 .. list-table::
    :header-rows: 1
@@ -227,39 +244,35 @@ SRAMs and the partition instances aside (``make cell-kinds``, runs
      - Partition
      - Top
    * - Synthesized logic
-     - 14,937
-     - 36,711
+     - 14,899
+     - 37,023
    * - Scan flops
      - 3,874
-     - 13,575
+     - 13,567
    * - Clock gates
      - 6
      - 23
    * - Clock tree
-     - 181
-     - 653
+     - 209
+     - 614
    * - Port buffers
      - 2
      - 63
    * - Design repair buffers
-     - 1
-     - 3,562
+     - 4
+     - 2,536
    * - Setup buffers and remapping
-     - 2,386
-     - 10,446
+     - 2,378
+     - 12,193
    * - Hold buffers
-     - 1,231
-     - 3,455
+     - 1,511
+     - 4,410
    * - Placed cells
-     - 22,618
-     - 68,488
+     - 22,890
+     - 70,437
+   * - Planned
+     - 27,000
+     - 20,000
 
-The partition comes in under the plan's 23,500 cells of logic. Synthesis
-gives 18,921 cells (``runs/signoff.csv``), and the final layout holds 18,817
-cells of synthesized logic, scan flops and clock gates. The top exceeds its plan of 17,000 cells of logic, because
-the jet path alone holds about 27,000 cells after the exact second moments,
-the centroid division and the planar-flow arithmetic that the review cases
-added, and the 544 um die adds setup and design repair buffers. The estimate
-of 236,000 is therefore replaced by this size, and no function is cut or
-padded to meet it. ``N_JETS`` moves about 700 cells a jet, so a value above 6
-only adds to the total.
+``N_JETS`` moves about 700 cells a jet, so a value above 6 only adds to the
+total.

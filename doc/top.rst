@@ -265,9 +265,12 @@ holds the register read. The bus is 40 bits from the bridge and 32 bits back
 from each block.
 
 The admission snapshot reaches the jet seed block one edge after the tower
-distribution block, the same delay as the bus. A staged write therefore lands
-before or after a snapshot in both blocks alike, and a write that lands at
-the edge of a first word is not taken by that event.
+distribution block, the same delay as the bus, and so does the configuration
+reset, so that a write or an AXI reset lands before or after a snapshot in both
+blocks alike. A staged or commit write accepted at ``clk`` edge *h* lands in
+the tower distribution block at edge *h* + 3. It is taken by an event whose
+first word is at the pins at edge *h* + 3 or later (admitted at *h* + 4), and
+not by one at edge *h* + 2 or earlier.
 
 .. list-table::
    :header-rows: 1
@@ -304,21 +307,29 @@ Resets
        and pass-through, the counters and the settings in use.
    * - ``sector_rst_n``
      - ``core_rst_n`` through two more stages, the second beside each
-       partition
-     - The partitions.
+       partition, cleared at once by ``core_rst_n``
+     - The partitions, which register it once more.
    * - ``axi_domain_rst_n``
      - ``axi_rst_n`` through ``u_axi_reset``
      - The AXI slave.
    * - ``config_rst_n``
-     - ``axi_rst_n`` through ``u_config_reset``
+     - ``axi_rst_n`` through ``u_config_reset``, one stage more in the jet
+       seed registers
      - The bridge, the bus registers, the staged registers and the commit flag.
 
-Each synchronizer asserts at once and releases on its second edge. All other
-flops have synchronous resets. With *R* the first ``clk`` edge with ``rst_n``
-high, ``core_rst_n`` is high from after edge *R* + 1, so the input and
-pass-through registers take their first word at *R* + 2, and the partitions see
-``rst_n`` high at *R* + 4. ``trk_out_valid`` is also gated by ``core_rst_n``, so
-it falls as soon as the reset is asserted.
+Each synchronizer asserts at once and releases on its second edge, and so do
+the two stages of ``sector_rst_n``. All other flops have synchronous resets.
+With *R* the first ``clk`` edge with ``rst_n`` high, ``core_rst_n`` is high
+from after edge *R* + 1, so the input and pass-through registers take their
+first word at *R* + 2, and the partitions see ``rst_n`` high at *R* + 4.
+``trk_out_valid`` is also gated by ``core_rst_n``, so it falls as soon as the
+reset is asserted.
+
+A core reset, however short, holds ``core_rst_n`` low at two edges or more.
+The partitions' logic is reset from the second edge after ``rst_n`` falls,
+while the collector is still in reset, so the collector never takes a record,
+end pulse or status of an event that the reset cut off. A first word held in
+the input register when the core reset asserts takes no waiting commit.
 
 The AXI ready flops have no reset term and follow the valid signals in reset,
 while ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are gated by
@@ -356,5 +367,14 @@ register map and its responses, a write and a read in one cycle, every word
 that reaches the partitions, the admission counters, a commit, staged writes
 that land one edge before and at the edge of a first word's take, the axes of
 every event against the specification's rule, the records used against those
-taken by event cycle 536, the close cycle and flags, and the counters. Its last
-line is ``1 passed, 0 failed``.
+taken by event cycle 536, the close cycle and flags, and the counters.
+
+It also checks that a write that becomes valid while a read is accepted waits
+until the read is answered, and is then performed and answered, that a core
+reset between a first word and its admission leaves a waiting commit in place,
+and that an AXI reset at an admission with a commit waiting gives each event
+one whole snapshot of the settings. Its partition model registers its reset
+pin once more, as the partition does, and a core reset held low at fewer than
+two edges during a fill, at 40 phases around the partitions' end pulses and
+records, leaves the next two events collected whole. Its last line is ``1
+passed, 0 failed``. Each of these four checks fails on the RTL of release 1.1.
