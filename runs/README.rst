@@ -361,3 +361,13 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 0 judged, 245 of 1,225 windows
      - 10,436
      - 70,437
+   * - `rtl_repair <rtl_repair.rst>`_
+     - both
+     - make signoff on a fresh clone of 25d2c59, both levels with ``--release``: partition pass, top fails on size alone; every script passes
+     - +27.0 (top), +37.3 (partition)
+     - 0
+     - +10.4, +13.7
+     - 0
+     - 0 judged
+     - 10,436, 3,282
+     - 70,437, 22,890

@@ -508,10 +508,11 @@ if {$mode eq "func"} {
       puts $handle [format "%-8s %-8s %-6s %+8.1f ps at %s" $from $to $label $slack \
         [get_full_name [lindex [[[lindex $ends 0] path] pins] 0]]]
     }
-    puts $handle [with_output_to_variable report {
-      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay min_max -digits 1
-    }]
   }
+
+  # paths behind the figures
+  report_checks -from [get_clocks clk] -to [get_clocks axi_clk] -path_delay min_max -digits 1 > $prefix.crossing_paths.txt
+  report_checks -from [get_clocks axi_clk] -to [get_clocks clk] -path_delay min_max -digits 1 >> $prefix.crossing_paths.txt
   set lag [expr {min([dict get $crossing clk hold], [dict get $crossing axi_clk setup])}]
   set lead [expr {min([dict get $crossing clk setup], [dict get $crossing axi_clk hold])}]
   puts $handle [format "axi_clk may lag clk by %.1f ps and lead it by %.1f ps at the pins" $lag $lead]
