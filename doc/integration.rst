@@ -439,8 +439,9 @@ What was not checked
 
 - DRC: the sign-off deck runs on a drawn part of each die's windows in each
   run, 245 of the top's 1,225 and 36 of the partition's 108. On the top of
-  commit 9074a45 one draw judged 245 windows, with no violation
-  (``runs/jsu_top_signoff_10.rst``), and the other 980 were not checked. Three
+  commit 9074a45 four draws (seeds 1 to 4) judged 449 windows at least once,
+  with no violation (``runs/jsu_top_signoff_10.rst``), and the other 776 were
+  not checked. Three
   draws on the partition's layout, which is that of release 1.1, judged 61 of
   its windows (``runs/jsu_sector_signoff_8.rst``), and the other 47 were not
   checked. The kit has no antenna rules in

@@ -353,12 +353,12 @@ SRAM timing is an estimate, because their Liberty is a typical view.
      - 22,890
    * - `jsu_top_signoff_10 <jsu_top_signoff_10.rst>`_
      - jsu_top
-     - whole sign-off run with ``--record`` (open: size, 51,158 synthesized cells against 30,000)
+     - whole sign-off run with ``--record`` (open: size, 51,158 synthesized cells against 30,000); DRC seeds 2 to 4, mutants seed 2
      - +27.0
      - 0
      - +10.4
      - 0
-     - 0 judged, 245 of 1,225 windows
+     - 0 judged, 449 of 1,225 windows in four draws
      - 10,436
      - 70,437
    * - `rtl_repair <rtl_repair.rst>`_

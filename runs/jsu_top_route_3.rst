@@ -140,4 +140,4 @@ Not checked here
 ----------------
 
 The flow's slacks are not sign-off's; :doc:`jsu_top_signoff_10` times the
-same layout. No DRC draw other than the sign-off's own ran on this layout.
+same layout and gives its DRC draws, which judged 449 of its 1,225 windows.

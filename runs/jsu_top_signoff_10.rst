@@ -132,9 +132,37 @@ The mean clock arrival at the port registers, from the ``clocks`` check:
 
 The limit on the offset is 51.98 ps for ``clk`` and 103.96 ps for ``axi_clk``.
 
-Not checked
------------
+Further draws
+-------------
 
-One DRC draw (seed 1) ran on this layout: 980 of the 1,225 windows were not
-checked. The draws of release 1.1 ran on another layout of the top and do not
-stand for this one.
+Each draw ran in a run of its own with its own ``--out``, on the same layout,
+``signoff run signoff/jsu_top.toml -j 3 --only drc --seed N`` and ``--only
+mutants --seed 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result
+   * - drc, seed 2
+     - pass, 0 judged in 245 windows (74 minutes at ``-j 3``)
+   * - drc, seed 3
+     - pass, 0 judged in 245 windows (76 minutes at ``-j 3``, beside seed 4)
+   * - drc, seed 4
+     - pass, 0 judged in 245 windows (74 minutes at ``-j 3``, beside seed 3)
+   * - drc, four draws
+     - 449 of the 1,225 windows judged at least once, none with a violation
+   * - mutants, seed 2
+     - 30 of 30 (2 proved equivalent, 1 set aside by rule) and 19 of 20 (2 set
+       aside by rule)
+
+The windows were told apart by the clip that each window's GDS holds: the
+median of the left, bottom, right and top edges of its layers' bounding
+boxes, leaving out the die's outline layer and the layers whose shapes span
+the die, rounded to 1 um, read with KLayout. Each draw gave 245 distinct
+windows, and two draws of seed 1 (this run and :doc:`rtl_repair`) gave the
+same 245. The draws of release 1.1 ran on another layout of the top and do not
+stand for this one, so the 776 windows that no draw reached on this layout
+were not checked. The one control survivor of seed 2 is the collector's
+round-robin pointer with bit 0 inverted, which ``tb/README.rst`` lists, as in
+releases 1.0 and 1.1.
