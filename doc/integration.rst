@@ -136,8 +136,10 @@ the other two.
      - 188.9
    * - FF
      - 93.5
-     - 83.3 Inside the block the trees add the following insertion
-delays, the mean clock arrival at the port registers in the top's sign-off
+     - 83.3
+
+Inside the block the trees add the following insertion delays, the mean
+clock arrival at the port registers in the top's sign-off
 (``runs/jsu_top_signoff_10.rst``), which the timing views include:
 
 .. list-table::

@@ -349,7 +349,7 @@ Jet record
      - Some record of this event was within no jet's radius.
    * - 63:61
      - reserved
-     - 0.
+     - Always 0.
 
 Flags 57 to 60 are the same in every record of an event.
 

@@ -205,14 +205,9 @@ the clocks' own uncertainty (:doc:`integration`, "Clocks"). The modes are
 RTL freeze and outline
 ----------------------
 
-The RTL was frozen at commit 7921995 for releases 1.0 and 1.1. Commit 9074a45
-repairs four defects that legal input showed at the top's ports (a write that
-became valid as a read was accepted, a commit taken under a core reset, a mix
-of settings at an AXI reset, and a short core reset during a fill), each with
-a check in the top's unit test that fails on the earlier RTL, and the RTL now
-stands there. An RTL change needs a reason from a report, a review or a
-failing test, and the run record that asks for it names that reason. Tests,
-constraints and layout scripts may still change.
+The RTL stands at commit 9074a45. An RTL change needs a reason from a
+report, a review or a failing test, and the run record that asks for it names
+that reason. Tests, constraints and layout scripts may still change.
 
 The top's outline is 487.08 um by 241.92 um (2.01 to 1): two rows of four
 partitions of 112.32 um by 89.64 um either side of a 60.48 um spine

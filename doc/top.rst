@@ -377,4 +377,4 @@ one whole snapshot of the settings. Its partition model registers its reset
 pin once more, as the partition does, and a core reset held low at fewer than
 two edges during a fill, at 40 phases around the partitions' end pulses and
 records, leaves the next two events collected whole. Its last line is ``1
-passed, 0 failed``. Each of these four checks fails on the RTL of release 1.1.
+passed, 0 failed``.
